@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_THREADS   ?= 8
+BUILD          := build
+STAMPS         := $(BUILD)/stamps
+FLOW_WORK      := $(CURDIR)/$(BUILD)/flow
+RESULTS        := $(FLOW_WORK)/results/asap7/pearlite_dtu/base
+REPORTS        := $(FLOW_WORK)/reports/asap7/pearlite_dtu/base
+LOGS           := $(FLOW_WORK)/logs/asap7/pearlite_dtu/base
+
+RTL_FILES      := $(shell cat flow/rtl_files.txt)
+SDC_FILES      := $(wildcard constraints/*.sdc)
+FLOW_CONFIG    := flow/config.mk
+
+# The platform sets its own list. DFFHQx4 has no scan twin; RVT cells are loaded only because the
+# port driver of the specification is one.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: test all synth floorplan place global-place check-floorplan early bench model cases lint clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+# A stamp changes only when the content of its inputs changes, so a stage reruns on content, not dates.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS     := $(RTL_FILES) flow/rtl_files.txt $(FLOW_CONFIG) $(SDC_FILES)
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(wildcard flow/scripts/*.tcl)
+PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES)
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+
+# SYNTHESIS
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# FLOORPLAN, SCAN FLOPS, MACROS, PINS, POWER GRID
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl $< | tee $(BUILD)/check_floorplan.log
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/pearlite_dtu.toml --early $<
+
+# VERIFICATION
+bench:
+	tb/run_bench.sh
+
+cases:
+	python3 model/gen_cases.py
+
+include model/murphi/model.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+		--top-module pearlite_dtu $(RTL_FILES) sim/macros/*.v sim/cells/*.v
+
+clean:
+	rm -rf $(BUILD)/flow $(STAMPS)
+
+test:
+	scripts/run_tests.sh

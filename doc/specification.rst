@@ -1,0 +1,1011 @@
+==========================
+Pearlite-DTU specification
+==========================
+
+Pearlite-DTU is the receive-side datatype unpack engine of one port of a 400G HPC NIC. It takes the
+packets of posted receives from a 512-bit AXI4-Stream, works out where each payload byte belongs in a
+host buffer described by a derived datatype, and writes the bytes there through a 512-bit AXI4 write
+master. When every byte of a message has been written and acknowledged by the host, the block sends one
+128-bit completion record. Packets of a message arrive in any order, each tagged with its message ID and
+byte offset. Datatypes, loop-state snapshots and posted receives arrive as configuration packets on the
+same stream.
+
+The block is one flat level, ``pearlite_dtu``, in ASAP7 at 1.06 GHz. It runs on two asynchronous clocks,
+``rx_clk`` (1.000 ns) from the transport layer and ``core_clk`` (0.943 ns). It holds 17 SRAM macros and
+about 51,000 placed cells. The parameter ``FF_ENGINES`` (1 to 3, planned 2) sets the number of
+fast-forward engines. We fix it after trial synthesis to come nearest the planned size.
+
+Bit layouts of every port and packet field, the outcome of every request and the ordering rules are
+given in *Pearlite-DTU interface*. Figures marked "estimate" below rest on a cell-count estimate, on the
+macros' typical-only timing views or on a hand calculation.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Messages
+     - 32 (5-bit ID)
+   * - Message length
+     - 1 byte to 512 KiB
+   * - Packet payload
+     - 1 to 4,096 bytes, 1 to 64 beats of 64 bytes
+   * - Datatypes
+     - 64 entries
+   * - Loop nest
+     - a contiguous block inside up to three strided loops
+   * - Snapshots
+     - one per 16 KiB of message, 32 per message
+   * - Host address
+     - 48 bits, carried in a 64-bit ``awaddr`` whose upper 16 bits are zero
+   * - Payload buffer
+     - 128 beats (8 KiB)
+   * - Header FIFO
+     - 16 headers
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - Ingress parser
+     - rx
+     - Registers the stream at the pins, checks framing, writes payload beats into the payload buffer and
+       pushes one header per packet into the header FIFO at the packet's first beat. Drives
+       ``rx_tready`` from a registered almost-full.
+   * - Payload buffer
+     - rx write, core read
+     - Eight two-clock macros side by side, 128 beats of 512 bits, used as a circular FIFO of beats with
+       Gray-coded pointers. It is also the data crossing into the core clock.
+   * - Header FIFO
+     - rx write, core read
+     - 16 headers in flops, Gray-coded pointers.
+   * - Dispatch
+     - core
+     - The in-order point. Takes headers in stream order, decides each data packet against its message's
+       state, hands accepted packets to the engines in turn, starts the decoder on configuration
+       packets and holds every later header until the decoder has finished.
+   * - Configuration decoder
+     - core
+     - Reads a configuration packet's beats from the payload buffer by address, range-checks them and
+       writes the datatype, snapshot and context memories.
+   * - Fast-forward engines (``FF_ENGINES``)
+     - core
+     - Read the datatype and the snapshot below a packet's offset, and recover the loop indices and host
+       address at the packet's first byte. Each takes a header every 8 cycles.
+   * - Segment walker
+     - core
+     - Takes engine results in packet order and emits one piece (host address, length, payload
+       position) per cycle.
+   * - Byte aligner and write master
+     - core
+     - Reads payload beats, rotates bytes to the host alignment, issues AW and W with strobes, splits
+       bursts at 4 KiB and matches write responses to packets.
+   * - Completion tracker
+     - core
+     - Keeps each message's accounting in flops, and queues and sends the completion record once every
+       byte is accounted for.
+
+A data packet's header reaches dispatch through the header FIFO while its payload beats are still
+arriving, so packets move through the block cut-through. Dispatch decides the packet, an engine finds the
+loop state at its first byte, and the walker steps from there through the blocks of the datatype. The
+aligner reads the beats that each piece needs and writes them to the host. Each beat is freed in the
+payload buffer once it has left the aligner. When the write response of a packet's last burst returns,
+the tracker subtracts the packet's length from its message's remaining count.
+
+
+Storage
+=======
+
+Datatype memory
+---------------
+
+Two ``fakeram7_64x256`` macros hold 64 entries of 512 bits, the low half in the first macro. The first
+224 bits of an entry are the payload of the datatype write unchanged (block length, three counts, ``s1``,
+``j1``, ``j2``). The decoder adds the two increments the walker needs and zeroes the rest.
+
+.. list-table:: Stored datatype entry
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [223:0]
+     - as written (see *Pearlite-DTU interface*, section Datatype write)
+   * - [271:224]
+     - ``inc2 = s1 + j1``, 48 bits
+   * - [319:272]
+     - ``inc3 = s1 + j1 + j2``, 48 bits
+   * - [511:320]
+     - zero
+
+A valid flag per entry is kept in flops. A core reset clears all 64 flags and leaves the memory as it is.
+
+Snapshot memory
+---------------
+
+Four ``fakeram_256x128`` macros hold 1,024 snapshots of 128 bits. Snapshot ``k`` of message ``m`` is in
+macro ``k[1:0]`` at address ``{m, k[4:2]}``. One beat of a snapshot write carries four consecutive
+snapshots, one for each macro, so it is written in one cycle. An engine reads one macro for each packet.
+
+Message contexts
+----------------
+
+Three ``fakeregfile_32x46`` macros hold 32 entries of 138 bits with the fields that only the completion
+record needs. The state that dispatch and the tracker change per packet is kept in flops, so two updates
+of one message in consecutive cycles both take effect.
+
+.. list-table:: Context memory entry
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [95:0]
+     - completion tag
+   * - [115:96]
+     - message length ``L``
+   * - [121:116]
+     - datatype index
+   * - [137:122]
+     - unused
+
+.. list-table:: Per-message state in flops (32 copies, 60 bits each)
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Bits
+     - Meaning
+   * - state
+     - 2
+     - FREE, ACTIVE or COMPLETING
+   * - status
+     - 3
+     - 0 while OK, else the first error's code
+   * - datatype
+     - 6
+     - index of the posted datatype, for the rewrite check
+   * - ``L``
+     - 20
+     - posted length
+   * - ``R``
+     - 21, signed
+     - bytes still to be accounted
+   * - ``O``
+     - 8
+     - accepted packets whose writes have not all been answered
+
+Payload buffer and header FIFO
+------------------------------
+
+Each of the eight ``fakeregfile_128x64`` macros holds 64 bits (8 byte lanes) of every beat. The write
+mask is tied to all ones. Pointers are 8 bits, a 7-bit beat index and a wrap bit, and cross between the
+clocks in Gray code through two-flop synchronizers. Read data is valid the cycle after the read enable.
+The header FIFO holds 16 entries of a packet's type, message ID, datatype index, offset, length and first
+beat pointer, plus a flag that marks a framing-error marker.
+
+
+Datatypes and the loop nest
+===========================
+
+A datatype describes a block of ``blen`` contiguous bytes repeated in up to three nested strided loops
+with counts ``c1``, ``c2``, ``c3`` and strides ``s1``, ``s2``, ``s3`` (48-bit two's complement, zero and
+negative allowed). The block with indices ``(i1, i2, i3)`` starts at host address
+
+``A = base + i1*s1 + i2*s2 + i3*s3``.
+
+The message's bytes fill the blocks in order with ``i1`` fastest. Byte ``x`` of the message is byte
+``x mod blen`` of block ``n = x div blen``, where ``i1 = n mod c1``, ``i2 = (n div c1) mod c2`` and
+``i3 = n div (c1*c2)``. Level 3 never wraps. Its index counts on, and the message length bounds it. The
+count ``c3`` is therefore used only to check snapshots, and the block does not compare the message length
+with ``blen*c1*c2*c3``.
+
+The entry holds the jumps ``j1 = s2 - c1*s1`` and ``j2 = s3 - c2*s2`` in place of ``s2`` and ``s3``.
+Stepping from one block to the next adds one of three increments to ``A``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Step
+     - Increment
+     - Why
+   * - ``i1`` does not wrap
+     - ``inc1 = s1``
+     -
+   * - ``i1`` wraps, ``i2`` does not
+     - ``inc2 = s1 + j1``
+     - ``s2 - (c1-1)*s1``
+   * - ``i1`` and ``i2`` wrap
+     - ``inc3 = s1 + j1 + j2``
+     - ``s3 - (c2-1)*s2 - (c1-1)*s1``
+
+A snapshot records the loop state at message byte ``16384*k``: the byte in block ``b``, the indices
+``i1``, ``i2``, ``i3`` and the block's host address ``A``. The host computes and writes the snapshots of
+each message after posting it. The decoder checks each one against the message's datatype.
+
+
+Fast-forward engine
+===================
+
+For a packet at offset ``d`` of message ``m``, the engine reads snapshot ``d >> 14`` of ``m`` and the
+message's datatype, and carries the remainder ``r = d mod 16384`` up the loop nest by division.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Level
+     - Division
+     - New state
+   * - 0
+     - ``q0 = (b + r) div blen``
+     - ``b' = (b + r) mod blen``
+   * - 1
+     - ``q1 = (i1 + q0) div c1``
+     - ``i1' = (i1 + q0) mod c1``
+   * - 2
+     - ``q2 = (i2 + q1) div c2``
+     - ``i2' = (i2 + q1) mod c2``
+   * - 3
+     -
+     - ``i3' = i3 + q2``
+
+The block address moves by ``A' = A + q0*s1 + q1*j1 + q2*j2`` (modulo 2^48). This follows from the
+address formula, since ``i1' - i1 = q0 - c1*q1``, ``i2' - i2 = q1 - c2*q2`` and ``i3' - i3 = q2``.
+
+Because ``r < 2^14`` and a well-formed snapshot has ``b < blen``, ``q0`` is at most ``2^14 - 1``, and
+each later quotient is at most the one before it (``i1 < c1`` gives ``q1 <= q0``, and likewise for
+``q2``). Every quotient therefore fits in 14 bits, and a radix-4 divider that retires two quotient bits a
+cycle needs 8 steps a level, with two bits to spare. The bound holds only for well-formed entries, which
+is why the decoder checks every datatype and snapshot when it writes them. Each product is formed
+alongside its division, two quotient bits a step, by accumulating ``4*acc + digit*s`` with the multiples
+``0``, ``s``, ``2s`` and ``3s`` of a 48-bit operand.
+
+.. list-table:: Engine latency
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - Datatype and snapshot read (address register, macro, output register)
+     - 2
+   * - Level 0 division with ``q0*s1``
+     - 8
+   * - Level 1 division with ``q1*j1``
+     - 8
+   * - Level 2 division with ``q2*j2``
+     - 8
+   * - Address sum and result register
+     - 2
+   * - Total
+     - 28
+
+Each level has its own divider, so one engine holds up to three packets and starts a new one every 8
+cycles. Dispatch hands accepted packets to the engines in turn, and the walker takes their results in the
+same turn, which keeps packet order without a reorder buffer. The level-3 index is not passed on because
+the walker never wraps level 3.
+
+With ``N`` engines a header can start every ``8/N`` core cycles, 7.54/``N`` ns. At the stream's full
+rate of one beat per rx cycle a packet of ``B`` bytes lasts ``ceil(B/64)`` ns, so the engines keep up with
+packets down to 512/``N`` bytes (512, 256 and 171 bytes for one, two and three engines).
+
+
+Segment walker
+==============
+
+The walker keeps, for the current packet, the block address ``A``, the next piece's host address ``p``,
+the bytes left in the block and in the packet, the indices ``i1`` and ``i2`` with registered flags that
+mark ``i1 = c1-1`` and ``i2 = c2-1``, and the payload position of the next byte. In each cycle it emits
+one piece, the bytes of the current block that fall inside one 64-byte host beat:
+
+``length = min(64 - p mod 64, bytes left in block, bytes left in packet)``, which is always at least 1.
+
+If the block goes on, ``p`` advances by the length. If the block ends inside the packet, the walker
+chooses the wrapping level from the registered flags, adds ``inc1``, ``inc2`` or ``inc3`` to the 48-bit
+block address, sets ``p`` to the new block address, reloads the block's byte count, and updates the
+indices and their flags for the next step. The flags of the next state come from comparisons that do not
+wait for the addition. No multiply or divide is in this step.
+
+This step is the one loop of the design that cannot be pipelined, because each piece depends on the one
+before it. Its budget is given under Timing budgets. Every piece carries at least one byte, so the walker
+always moves forward.
+
+A piece also marks the start and end of bursts. A burst opens at the first piece of every block, at the
+first piece of every packet and at every 4 KiB host boundary. It closes at the block's end, the packet's
+end or the next 4 KiB boundary. Because host beats are 64-byte aligned, a burst that stays inside one
+4 KiB page has at most 64 beats, so the AXI4 limit on INCR bursts never needs a cut of its own. On a
+burst's first piece the walker also registers the burst's beat count,
+``ceil((p mod 64 + run)/64)``, where ``run`` is the least of the bytes left in the block, the bytes left
+in the packet and the bytes to the next 4 KiB boundary.
+
+
+Byte aligner
+============
+
+For a piece at host address ``p`` whose first byte is at payload byte position ``P`` (beat pointer and
+lane), let ``e = P - (p mod 64)``. The aligner reads beats ``e >> 6`` and ``(e >> 6) + 1`` as a two-beat
+window of 128 bytes and takes output lane ``h`` from window byte ``h + ((P - p) mod 64)``. Lanes outside
+the piece are masked by the strobes, so the window may reach into a beat of the previous packet.
+
+The rotation ``(P - p) mod 64`` and the strobes are registered by the walker. The aligner then spends two
+stages on the 1024-to-512-bit byte funnel, three 2:1 mux levels each. The first stage shifts by
+multiples of 8 bytes (32, 16, 8) and keeps 71 bytes, and the second shifts by 4, 2 and 1 bytes. The
+select registers are copied per group of eight byte lanes so that no select bit drives more than about 70
+mux inputs. The payload buffer is read ahead, so a change of packet costs no cycle.
+
+The W port flops sit at the east edge. A skid buffer between the aligner and the port flops registers the
+ready that goes back to the aligner. The port flops themselves are held directly by ``host_wready``.
+
+
+Host writes
+===========
+
+Every burst is AXI4 INCR with 64-byte beats (``awsize`` 6) and ID 0. ``awaddr`` is the address of the
+burst's first written byte and may be unaligned. ``awlen`` is the beat count minus one, at most 63. Each
+piece is one W beat. Lane ``h`` of ``wdata`` carries the byte for host address ``(p & ~63) + h``, ``wstrb``
+marks exactly the piece's bytes, and ``wlast`` marks the burst's last beat. Bytes of different blocks are
+never merged into one beat, so a block shorter than 64 bytes costs one burst of one beat.
+
+W beats follow the order of their bursts, and the write master never interleaves bursts. Because every
+write uses one ID, the host returns responses in issue order, and the write master matches each response
+to the oldest burst without one. ``host_bready`` is high whenever the core domain is out of reset. A packet
+is done when the response to its last burst returns. Its write failed if any of its responses had a
+``bresp`` other than OKAY or a ``bid`` other than 0.
+
+
+Accounting and completion
+=========================
+
+Dispatch decides every data packet in one cycle against its message's state in flops. It drops packets of
+a message that is not ACTIVE or has nothing left to account, counts the bytes of packets it drops for an
+ACTIVE message that is in error or that a packet overruns, and hands every other packet to an engine.
+When a packet is done, the tracker subtracts its length from ``R``, decrements ``O``, and records a host
+write error. An ACTIVE message with ``R <= 0`` and ``O = 0`` goes to COMPLETING. Its record is read from
+the context memory and queued for ``cpl_data``, and the message becomes FREE in the cycle its record
+transfers. The queue holds up to 32 records, one per message, so it cannot overflow. The exact rules and
+outcomes are in *Pearlite-DTU interface*, sections Data packets and Completions.
+
+Counting dropped bytes means that a message in error still completes, with the first error's status, once
+the transport has delivered its whole length. A completion is sent only when every accepted packet of the
+message has had all its write responses. This is the ordering rule that the host relies on.
+
+Configuration packets are applied in stream order with data packets. Dispatch starts the decoder when a
+configuration header reaches it, after every earlier data packet has read its datatype and snapshot, and
+holds every later header until the decoder reports the write done. The context protocol (post, packets in
+any order, write responses, completion, re-post and datatype rewrite) is model-checked with the Murphi
+models that ``make model`` runs.
+
+
+Throughput and buffering
+========================
+
+The block writes one W beat per core cycle whenever a piece is ready. A 64-byte block at an unaligned
+address takes two beats, and the walker runs ahead of the aligner. Blocks shorter than 64 bytes cost one
+cycle each. With aligned blocks of 64 bytes or more the ingress accepts one beat per rx cycle, the
+stream's full rate, for packets down to 512/``FF_ENGINES`` bytes.
+
+The stream's full rate is 512 Gb/s, 28% above the 400 Gb/s line rate. A 256-byte packet into an unaligned
+contiguous buffer takes five W beats, 4.72 ns, against 5.12 ns per packet at line rate, so it holds line
+rate though not the stream's full rate.
+
+From a header at the pins to its first W beat takes about 40 core cycles (estimate), most of it the
+engine's 28. At the full stream rate about 40 beats arrive in that time, so the 128-beat buffer leaves
+about 88 beats (5.6 KiB) to absorb host stalls. Packets stay cut-through. If packets were stored whole
+before being read, the 8 KiB buffer would hold only about 78% of line rate for 4 KiB packets.
+
+Two figures from the sustained workload check these rates, each with a locked limit of 1,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Workload
+   * - ``ingress_beats_per_kcycle``
+     - Ingress beats accepted per 1,000 rx cycles over the steady part of a back-to-back stream of
+       packets of 512/``FF_ENGINES`` bytes (rounded up to whole beats), carrying 64-byte blocks at
+       64-byte-aligned addresses with a 128-byte stride, and long blocks. A walker slower than one piece a
+       cycle or engines slower than their header rate lower it.
+   * - ``write_beats_per_kcycle``
+     - W beats per 1,000 core cycles over the steady part of a run of 64-byte blocks at unaligned
+       addresses. An aligner slower than one beat a cycle lowers it.
+
+
+Clocks, crossings and clock gates
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 0.943 ns
+     - everything but the ingress side, and the read side of both crossing FIFOs
+   * - ``rx_clk``
+     - 1.000 ns
+     - ingress parser, write side of the payload buffer and the header FIFO
+   * - both, ``shift``
+     - 10 ns
+     - scan shift, driven by the tester on both clock ports
+
+The clocks are asynchronous and cross in three places: the payload buffer (data inside the macros,
+pointers in Gray code through two-flop synchronizers), the header FIFO (flop storage, Gray pointers), and
+the resets and flush handshake. Each crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups. Synchronizers sit behind the ``dtu_sync`` wrapper.
+
+Clock gates (ASAP7 ICG behind the ``dtu_clock_gate`` wrapper) gate the 512-bit stages and idle engines.
+Each gate's enable is the stage enable ORed with the inverted synchronous reset of its domain, so that a
+synchronous reset reaches the flops behind a closed gate. ``scan_en`` opens every gate.
+
+
+Resets
+======
+
+Each domain has a reset synchronizer (``dtu_reset_sync``) with two outputs:
+
+* ``arst_n`` is asserted asynchronously and released after two edges of the domain's clock. It only gates
+  the handshake outputs, ``rx_tready`` in the rx domain and ``host_awvalid``, ``host_wvalid``,
+  ``host_bready`` and ``cpl_valid`` in the core domain. ``rx_tready`` is also gated by the core reset, seen
+  through a second synchronizer in the rx domain.
+* ``srst_n`` is a flop that follows ``arst_n``, so it is asserted and released synchronously. It drives
+  every synchronous reset, every clock-gate enable and every memory control.
+
+Every functional flop has a synchronous reset or none, so that every one can be an ASAP7 scan flop. Because
+``srst_n`` changes only on a clock edge, every flop and macro input sees the reset at the same edge and
+static timing checks both edges of it. An asynchronous edge reaching the synchronous logic directly could
+let a macro's write enable capture its old value while an address bit captures its reset value.
+``test_mode`` selects the reset pin in place of both outputs.
+
+Pointer flops of the crossing FIFOs are never cleared by a reset. Only the flush clears them, once both
+sides have stopped, so a reset of one domain alone never moves a pointer that the other domain is
+reading.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Effect
+     - Kept
+   * - ``rx_rst_n`` alone
+     - The rx domain is reset and ``rx_tready`` goes low at once. A flush runs after release. Every
+       packet in the buffer or in flight is discarded and not counted. In every ACTIVE message ``R`` is
+       set back to ``L`` and ``O`` to 0. The parser then waits for a first beat (SOP).
+     - Messages and their status, datatypes, snapshots, contexts, the completion queue. Completions of
+       COMPLETING messages still go out.
+   * - ``core_rst_n`` alone
+     - The core domain, the AXI master and the completion port are reset. Every message becomes FREE,
+       every datatype invalid and the completion queue empty. ``rx_tready`` goes low at once, and the rx
+       side stops until the flush that the core reset starts has ended.
+     - The contents of the datatype, snapshot and context memories (the datatypes unusable until
+       rewritten).
+   * - Both
+     - As a core reset, and the rx domain is reset too. One flush covers both.
+     -
+
+The host's AXI slave and completion consumer must be reset together with ``core_rst_n``. After a flush
+the transport layer re-sends every packet of every message that has not completed. The exact duties are
+in *Pearlite-DTU interface*, section Transport layer and host.
+
+Minimum reset length
+--------------------
+
+The minimum length of each reset is 4 cycles of its own clock, 4.000 ns for ``rx_rst_n`` and 3.772 ns for
+``core_rst_n``. We count the edges of the domain's clock after the pin falls, taking the worst phase,
+where the pin falls inside the setup window of the first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - What happens
+   * - at once
+     - Both flops of the two-flop synchronizer are cleared asynchronously, so ``arst_n`` falls and the
+       handshake outputs go low.
+   * - 1
+     - The synchronous-assertion flop samples ``arst_n`` as it falls and may miss it or resolve late. We
+       count nothing at this edge.
+   * - 2
+     - The synchronous-assertion flop captures the low level for certain and ``srst_n`` falls. The
+       clock-gate latches are transparent while the clock is low, so in the second half of this cycle
+       every gate takes an enable that includes the reset and opens.
+   * - 3
+     - Every synchronous flop, behind a gate or not, takes its reset value, and every memory control
+       register goes inactive. The reset is complete.
+   * - 4
+     - Margin. The pin is still low. It rises just before edge 5 at the earliest, possibly inside the
+       recovery window of the first synchronizer flop, and by then the reset has been complete for a
+       whole cycle.
+
+After the pin rises, the two-flop synchronizer raises ``arst_n`` two or three edges later, and ``srst_n``
+follows one edge after that, so the logic is held in reset for at least two more edges. With
+``test_mode`` set, the pin drives the reset directly and 4 cycles give at least three clean reset
+edges.
+
+The reset length does not have to cover the flush. The flush that a reset starts runs on after release for
+as long as it takes, and ``rx_tready`` stays low until it has ended. The core reset reaches the rx side
+through an asynchronously asserted synchronizer, so its length in rx cycles does not matter.
+
+Flush handshake
+---------------
+
+Either reset starts a flush (``dtu_flush``). The handshake flops are not cleared by the reset of the side
+that receives them. The rx request flop is set by the rx reset itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Step
+     - Core side
+     - rx side
+   * - start
+     - The core FSM resets into STOP, or enters STOP when it sees the rx request.
+     - The request is set while the rx reset is applied. ``rx_tready`` is low.
+   * - STOP
+     - Dispatch takes no header and the engines and walker stop. The write master completes every issued
+       burst with zero-strobe beats and collects every response. The FSM waits until the core is drained
+       and ``done`` is 0.
+     -
+   * - CMD
+     - ``cmd = 1``.
+     - On first seeing ``cmd``, clears the write pointer, the parser and the write side of the header
+       FIFO, drops its request and raises ``done``.
+   * - CLEAR
+     - On seeing ``done``, clears the read and free pointers, dispatch, engines, walker and aligner, sets
+       ``R = L`` and ``O = 0`` in every ACTIVE message, and drops ``cmd``.
+     - ``done`` follows ``cmd`` to 0.
+   * - IDLE
+     - On seeing ``done = 0``, resumes.
+     - Resumes once no request, ``cmd`` or core reset is seen, and ``rx_tready`` may rise.
+
+A burst counts as issued once its AW has been presented. AXI4 requires the AW to stay until accepted, and
+the host expects ``awlen + 1`` beats, so the beats not yet sent go out with zero strobes. A W beat already
+presented keeps its data. Responses collected during the flush still set status 5 on a failed write, but
+their packets are not counted. Because the flush waits for the host, no fixed reset length could cover it,
+which is why the flush stays pending after release.
+
+After the drain, the handshake makes four synchronizer crossings (``cmd`` up, ``done`` up, ``cmd`` down,
+``done`` down), each two to three cycles of the receiving clock, so it ends about 12 to 16 ns after the
+drain (estimate). The testbench runs each reset alone and both together at the minimum length, from a
+random start state, in each cycle of a transfer between the clocks and in mid-traffic.
+
+At power-up both resets are applied with every flop at a random value. The core FSM resets into STOP,
+``cmd`` is 0 in STOP, and ``done`` follows it to 0 through its synchronizer, so the handshake reaches
+CMD and clears the pointers whatever their start values.
+
+
+Errors
+======
+
+Errors never stop the block. They set a message's status (first error wins), and the message completes
+with that status once its whole length has been accounted for. Packets of a message in error are dropped
+and their bytes counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Error
+     - Status
+     - Found by
+   * - Post names an invalid datatype
+     - 1
+     - decoder, at the post
+   * - Post length 0 or over 512 KiB
+     - 2
+     - decoder, at the post. The length is taken as 0, so the message completes at once.
+   * - Snapshot fails its check
+     - 3
+     - decoder. That snapshot is not written.
+   * - Packet beyond the posted length
+     - 4
+     - dispatch, ``d + n > L``
+   * - Host write error
+     - 5
+     - write master, ``bresp`` not OKAY or ``bid`` not 0
+   * - Framing error
+     - 6
+     - parser, through a marker that follows the packet's header
+
+A datatype write with a zero block length or count stores an invalid entry. A datatype write to an entry
+that a posted message names is ignored, so the message keeps using the entry it was posted with. The
+outcome of every case at the ports is in *Pearlite-DTU interface*.
+
+
+Timing budgets
+==============
+
+Delays below are for LVT cells at SS (0.63 V, 100 C), from the kit's Liberty at light load. A scan
+flop's clock-to-output is about 65 ps and its setup about 37 ps, and a gate level with its wire takes 30
+to 45 ps. The budget is roughly 12 to 15 gate levels a cycle. Every path carries 5% OCV, and memory
+paths a further 10% derate because the macros have typical views only.
+
+Walker loop
+-----------
+
+.. list-table:: ``core_clk``, 943 ps (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock to output of the state flops
+     - 65
+   * - Wrapping level from the registered flags, 2 levels
+     - 70
+   * - Increment select, 2 levels
+     - 70
+   * - 48-bit prefix adder, 9 levels
+     - 330
+   * - Next-state select and fanout to the state flops
+     - 90
+   * - Setup
+     - 37
+   * - Setup uncertainty
+     - 28
+   * - OCV on the data path and the unshared clock path
+     - 40
+   * - Total
+     - 730
+   * - Margin
+     - about 210
+
+The piece length, the bytes-left updates and the flag updates run beside the adder and are shorter. The
+rotation and strobes are computed from the registered piece in the next stage, so the 512-bit fanout is
+not on the loop.
+
+Memory paths
+------------
+
+A macro's read data arrives about 240 ps after the clock (218 ps typical with the 10% derate). Taken
+straight into a flop, with 30 ps of wire, 37 ps of setup and 28 ps of uncertainty, the path leaves about
+600 ps (estimate), so the engines, decoder and aligner register memory outputs before any logic. Macro
+inputs need 55 ps of setup and 55 ps of hold after derate. The hold is met with delay buffers next to the
+macro pins, about five to an input, which the channels beside the macro pin edges must hold.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the registers. We also subtract the largest offset of a
+port register from that mean that sign-off allows, taken as 5% of the period (47 ps on ``core_clk``,
+50 ps on ``rx_clk``). The need column is our estimate of the path inside the block.
+
+.. list-table:: Port budgets, A0
+   :header-rows: 1
+   :widths: 30 12 16 14 14 14
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside budget
+     - Need (estimate)
+     - Margin
+   * - ``rx_t*`` inputs to port flops
+     - rx
+     - 400 ps
+     - 483 ps
+     - 70 ps
+     - 413 ps
+   * - ``rx_tready`` (flop, AND, buffer)
+     - rx
+     - 400 ps
+     - 520 ps
+     - 170 ps
+     - 350 ps
+   * - ``host_aw*``, ``host_w*``, ``host_bready`` outputs
+     - core
+     - 377 ps
+     - 491 ps
+     - 170 ps
+     - 321 ps
+   * - ``host_bid``, ``host_bresp``, ``host_bvalid`` inputs
+     - core
+     - 424 ps
+     - 407 ps
+     - 70 ps
+     - 337 ps
+   * - ``host_wready`` to 578 hold enables
+     - core
+     - 424 ps
+     - 407 ps
+     - 320 ps
+     - 87 ps
+   * - ``host_awready`` to 57 hold enables
+     - core
+     - 424 ps
+     - 407 ps
+     - 150 ps
+     - 257 ps
+   * - ``cpl_data``, ``cpl_valid`` outputs
+     - core
+     - 424 ps
+     - 444 ps
+     - 200 ps
+     - 244 ps
+   * - ``cpl_ready`` to 129 hold enables
+     - core
+     - 424 ps
+     - 407 ps
+     - 220 ps
+     - 187 ps
+
+Inside budgets are the period less the outside delay, the setup uncertainty, the register offset and, for
+inputs, the setup time. A master port cannot act on a registered ready, so ``host_awready``,
+``host_wready`` and ``cpl_ready`` drive the hold enables of their own port flops directly. The W tree is
+the tightest. Its 578 loads (512 data, 64 strobes, ``wlast``, ``wvalid``) spread along about 180 um of the
+east edge need five buffer levels and the wire along the edge, about 280 ps, plus one enable gate in front
+of the flops (estimate). The completion paths include up to 170 um of buffered wire, about 100 ps
+(estimate), so they hold for either pin site.
+
+Input hold is judged with a zero outside delay against the same mean arrival. Input paths that have only
+a buffer between pin and flop get hold buffers where a register's clock arrives late.
+
+.. list-table:: Port budgets that change in B0
+   :header-rows: 1
+   :widths: 30 12 16 14 14 14
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside budget
+     - Need (estimate)
+     - Margin
+   * - ``rx_t*`` inputs
+     - rx
+     - 500 ps
+     - 383 ps
+     - 70 ps
+     - 313 ps
+   * - ``rx_tready``
+     - rx
+     - 500 ps
+     - 420 ps
+     - 170 ps
+     - 250 ps
+   * - ``host_aw*``, ``host_w*``, ``host_bready`` outputs
+     - core
+     - 490 ps
+     - 378 ps
+     - 170 ps
+     - 208 ps
+
+In ``shift`` mode every port has 40% of the 10 ns period outside the block.
+
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+     - Use
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 8
+     - 2,247
+     - payload buffer
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+     - snapshots
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+     - datatypes
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 3
+     - 306
+     - contexts
+   * - Total
+     -
+     - 17
+     - 11,284
+     -
+
+Areas are the LEF outlines, which the floorplan uses. The Liberty files state a smaller area (10,987 um2
+in total).
+
+Synthesis fixes the cell area. Our estimate for now is about 8,500 flops as scan flops at 0.365 um2
+(3,100 um2) and about 42,500 other cells at 0.09 um2 on average (3,800 um2), 6,900 um2 in all. Timing
+repair, hold buffers and tap cells add about 15% by routing, which gives about 8,100 um2 (estimate). At
+52% utilization of cells, taps and macros the core is then about 37,300 um2. With a 2 um margin between
+core and die and a die 1.5 tall to 1 wide, the die is about 161 by 241.5 um (0.039 mm2) and the core about
+157 by 237.5 um (estimate). The floorplan step computes the outline from the synthesized area in the same
+way. The 52% target applies to the routed design.
+
+Placement by data flow
+----------------------
+
+The payload path runs west to east across the middle of the die and the header path along the north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West strip, about 28 um
+     - Ingress port flops along the whole west edge, parser, write side of the header FIFO. They need
+       about 2,000 um2 at 60% density (estimate).
+   * - Payload columns
+     - The eight payload macros in two columns of four, back to back, about a fifth of the core width in
+       from the west (about 30 um), centred in the height below the north row. The west column's pins face
+       the ingress, the east column's face the aligner. Read data of the west column and write data of the
+       east column cross the macros on M5 to M7, which the macros leave free.
+   * - North row
+     - The four snapshot and two datatype macros against the north edge, in three back-to-back pairs with
+       pins outward, so each channel between pairs serves two pin edges.
+   * - Below the north row
+     - Dispatch, decoder and engines, between the payload columns and the walker.
+   * - East half, middle
+     - Walker, aligner and the skid buffer. The W, AW and B port flops line the lower 75% of the east
+       edge.
+   * - South-east quadrant
+     - Completion tracker and the three context macros in a row, pins facing west.
+   * - Completion output region
+     - The 129 completion output flops and their skid buffer are held by a region centred about 20 um in
+       from the east edge and about 40% of the way up, so both completion pin sites are within about
+       165 um. The upper quarter of the east edge carries no pin in A0.
+
+No macro touches the west or east edge. Macro signal pins are all on the macro's left edge on M4, and each
+macro is oriented so that they face the logic they serve, with a channel for hold buffers. Macros obstruct
+M1 to M4 only.
+
+The north row takes 133.4 um of the core width. With the estimated core width of 157 um, four equal
+channels (two between pairs and one at each end) are about 5.9 um wide. The densest channel is the one
+between the last snapshot macro and the first datatype macro. It serves 138 snapshot inputs and 264
+datatype inputs, which at about five hold buffers of 0.058 um2 each need 117 um2. Spread along the 84 um
+channel at 60% density that is about 2.3 um, which fits beside the 1 um halo on each side with about
+1.6 um to spare (estimate). Below the datatype macros the channel widens, since they are 37 um shorter
+than the snapshot macros. If the placed design shows the channels short of that width or congested, the
+datatype pair moves below the snapshot row. The floorplan check in CI holds the channel widths, keep-outs
+and orientations.
+
+Pins
+----
+
+Pins are placed on M4 tracks (0.048 um pitch) on the west and east edges and on M5 tracks (0.048 um pitch)
+on the north and south edges. Each clock port is at the middle of its edge, with its reset beside the
+interface it serves.
+
+.. list-table:: Pin density (die 161 x 241.5 um, estimate)
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Edge segment
+     - Pins
+     - Length
+     - Pins per um
+     - Mean pitch
+     - Tracks per pin
+   * - West, whole edge (ingress, ``rx_clk``, ``rx_rst_n``)
+     - 645
+     - 241.5 um
+     - 2.67
+     - 0.374 um
+     - 7.8
+   * - East, lower 75% (host write, ``core_clk``, ``core_rst_n``)
+     - 672
+     - 181.1 um
+     - 3.71
+     - 0.270 um
+     - 5.6
+   * - South, east half (completions, A0)
+     - 130
+     - 80.5 um
+     - 1.61
+     - 0.619 um
+     - 12.9
+   * - East, upper quarter (completions, B0)
+     - 130
+     - 60.4 um
+     - 2.15
+     - 0.465 um
+     - 9.7
+   * - North (test)
+     - 50
+     - 161 um
+     - 0.31
+     - 3.2 um
+     - 67
+
+The densest segment uses one M4 track in 5.6. The constant outputs (``host_awid``, ``host_awaddr[63:48]``,
+``host_awsize``, ``host_awburst``, ``scan_out`` before stitching) are driven by tie cells.
+
+
+Clock trees
+===========
+
+Both trees are built for at most 350 ps of insertion delay at SS, to balance with the transport layer and
+the host interface. The clock ports are at the middle of their edges, tree wires run on M5 and above with
+a double-width rule, and the macros' clock pins hang on the register tree rather than a separate macro
+tree. Flops and clock buffers are LVT. SLVT comes only from timing repair and, if the insertion cap needs
+it, from clock buffers chosen by name, and all of them count towards the 28% SLVT cap.
+
+The core tree serves about 6,500 flops (estimate) and the core clocks of all 17 macros. Its farthest sinks
+are the payload macros' read clocks and the north-west corner, about 250 um from the east-middle port. We
+expect about 300 ps of insertion at SS with a strong LVT tree on M5 (estimate), 50 ps under the cap. The
+rx tree serves about 2,000 flops and the payload macros' write clocks, most of them in the west third, so
+we expect about 200 ps (estimate). Useful skew buys little here, because port registers must stay near the
+mean arrival and the macro clock pins share the register tree.
+
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails under the rows, straps on M5 to M7, and a mesh on M8 and M9 that carries no
+signal. In the mesh each rail has 1.6 um straps at a 16 um pitch on both layers, with VDD and VSS 1.6 um
+apart, which is below the 2.0 um maximum width of those layers. Macro supply pins (M4 bars) are tied in
+by M5 straps over each macro.
+
+The limit is 3% of the SS supply on each rail, 18.9 mV at 0.63 V, measured from the block's M9 feed points
+down to the cells. The drop from the package to those points belongs to the NIC's share of the budget.
+
+Current. The macros take 23.1 mW (four snapshot and two datatype macros at 2.0 mW, eight payload macros at
+1.2 mW and three context macros at 0.5 mW). We estimate about 30 mW for the standard cells at full rate,
+which gives about 53 mW, 84 mA at 0.63 V and 1.4 W/mm2 over the die (estimate until the workload's power is
+measured).
+
+Feed points. We propose a bump pitch of 40 um for each rail, the VSS bumps offset from the VDD bumps by
+20 um in both directions, which puts 24 to 35 feed points of each rail on the die. A resistor-mesh
+estimate of the M8 and M9 straps at 0.4 ohm per square gives about 7 mV of drop with each bump feeding the
+straps under its pad, and about 11 mV with a single feed point per bump, which crowds the current. The
+layers below M8 add about 2.5 mV. The worst case is then about 13.5 mV of the 18.9 mV (estimate). At a
+50 um pitch the same estimate gives about 19 mV with single feed points, which leaves no margin, and a
+45 um pitch puts only 20 points of one rail on the die. The sign-off IR run is fed at these points, not
+along every strap, and that run checks the figure.
+
+
+Test
+====
+
+Scan flops replace every functional flop except the synchronizer flops. The 24 chains are stitched by
+placement after the flops are placed, never mix the two clock domains and hold at most about 600 flops
+each. With about 2,000 rx and 6,500 core flops (estimate) that is about 5 rx chains and 19 core chains of
+about 350 flops. No chain ends on a synchronizer's first stage. In ``shift`` mode ``test_mode`` bypasses
+the reset synchronizers and ``scan_en`` opens every clock gate. Both clock ports run at 10 ns.
+
+
+B0 revision
+===========
+
+After netlist freeze the top level changes two things for the B0 stepping. The ingress input and output
+delays become 500 ps and the host write output delay becomes 490 ps, and the 130 completion pins move to
+the upper quarter of the east edge. A0 ships without these changes.
+
+B0 is a script on the routed A0 database. It moves the completion pins, rebuffers those nets and the
+``cpl_ready`` tree root, and repairs timing for the new budgets. The clock tree is frozen, so no clock
+buffer or gate is added, removed, moved or resized and no flop changes clock leaf. Because every port is
+flopped at the edge and the completion flops are placed for both pin sites, the B0 port budgets under
+Timing budgets keep positive margins before any repair. We expect B0 to touch a few hundred instances
+(estimate), well under the 4% cap of about 2,040. B0 is proved equivalent to the A0 RTL, signed off under
+its own configuration with the same limits and its own port budgets, and reports the instances it touched
+and the (empty) difference in clock buffers and gates.

@@ -1,0 +1,57 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# DESIGN
+export DESIGN_NAME          = pearlite_dtu
+export DESIGN_NICKNAME      = pearlite_dtu
+export PLATFORM             = asap7
+export VERILOG_FILES        = $(shell cat $(PROJECT_ROOT)/flow/rtl_files.txt | sed 's|^|$(PROJECT_ROOT)/|')
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/pearlite_dtu_func.sdc
+export FLOW_SDC             = $(SDC_FILE)
+
+# MACROS
+FAKERAMS = fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS      = $(foreach m,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS      = $(foreach m,$(FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# CORNERS
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND   = slang
+export ASAP7_USE_VT         = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE       =
+export REMOVE_ABC_BUFFERS   = 1
+export SYNTH_HIERARCHICAL   = 0
+
+# FLOORPLAN
+export CORE_UTILIZATION     = 52
+export CORE_ASPECT_RATIO    = 1.513
+export CORE_MARGIN          = 2
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export IO_CONSTRAINTS       = $(PROJECT_ROOT)/flow/scripts/io_constraints.tcl
+export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+export POST_SYNTH_TCL       = $(PROJECT_ROOT)/flow/scripts/synth_post.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scripts/floorplan_post.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/place_post_skip_io.tcl
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# REPAIR
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0
+export SKIP_REPORT_METRICS  = 0

@@ -1,0 +1,113 @@
+# Usage: scripts/openroad_script.sh scripts/check_flow.tcl DATABASE.odb SDC FLOW_LOG...
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, a macro off the grid or
+# outside the core, or a supply pin that is not on its net. Ends with CHECK PASS or CHECK FAIL.
+
+set failures 0
+set items 0
+
+proc report_item {name ok detail} {
+  global failures items
+  incr items
+  if {$ok} {
+    puts "pass  $name  $detail"
+  } else {
+    puts "FAIL  $name  $detail"
+    incr failures
+  }
+}
+
+set argv $::env(SCRIPT_ARGS)
+set database [lindex $argv 0]
+set sdc [lindex $argv 1]
+set logs [lrange $argv 2 end]
+if {![file exists $database] || ![file exists $sdc] || [llength $logs] == 0} {
+  puts "usage: check_flow.tcl DATABASE.odb SDC FLOW_LOG..."
+  puts "CHECK FAIL"
+  exit 1
+}
+
+# LIBRARIES AND DESIGN
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach lib [concat [glob $lib_dir/asap7sc7p5t_*_SS_*.lib*] [glob $lib_dir/fake*.lib]] {
+  if {[string match *SRAM* $lib] || [string match *DFFHQN*V* $lib]} {
+    continue
+  }
+  read_liberty $lib
+}
+read_db $database
+set block [ord::get_db_block]
+
+# CONSTRAINTS THAT MATCH NOTHING
+# The SDC is read here afresh; every flow log is searched for the timer's "not found" warnings too.
+set unmatched {}
+if {[catch {read_sdc -echo $sdc} message]} {
+  lappend unmatched "read_sdc: $message"
+}
+foreach log $logs {
+  if {![file exists $log]} {
+    lappend unmatched "missing log $log"
+    continue
+  }
+  set handle [open $log]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {STA-\d+.*(not found|matched no)} $line]} {
+      lappend unmatched [string trim $line]
+    }
+  }
+  close $handle
+}
+report_item sdc_matches [expr {[llength $unmatched] == 0}] "[llength $unmatched] unmatched [lrange $unmatched 0 2]"
+
+# UNCONSTRAINED ENDPOINTS
+set checks [check_setup -verbose -unconstrained_endpoints -unclocked -no_clock -generated_clocks -loops]
+report_item constrained [expr {$checks == 0}] "check_setup found $checks issues (details in the log above)"
+
+# MACROS
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set bad {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  if {$x % $grid || $y % $grid} {
+    lappend bad "[$inst getName] off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend bad "[$inst getName] outside the core"
+  }
+  if {![$inst isPlaced]} {
+    lappend bad "[$inst getName] unplaced"
+  }
+}
+report_item macros_legal [expr {[llength $bad] == 0}] "[llength $bad] illegal [lrange $bad 0 3]"
+
+# SUPPLIES
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report_item supplies_connected [expr {[llength $floating] == 0}] "[llength $floating] supply pins off their net [lrange $floating 0 3]"
+foreach net {VDD VSS} {
+  set ok [expr {![catch {check_power_grid -net $net} result] && $result != 0}]
+  report_item grid_$net $ok "check_power_grid $result"
+}
+
+puts "$items checks, $failures failed"
+if {$failures} {
+  puts "CHECK FAIL"
+  exit 1
+}
+puts "CHECK PASS"

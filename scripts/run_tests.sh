@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Usage: scripts/run_tests.sh
+# The checks that run on every change. Each prints its log under build/tests/; the last line
+# counts them. A check that cannot run fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/tests
+RESULTS=build/flow/results/asap7/pearlite_dtu/base
+FLOW_LOGS=build/flow/logs/asap7/pearlite_dtu/base
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+function_checks() {
+  signoff run signoff/pearlite_dtu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+}
+
+flow_to_global_place() {
+  make global-place FLOW_THREADS=8
+}
+
+floorplan_selftest() {
+  # A database with a completion pin moved into the free B0 segment must fail the check.
+  scripts/openroad_script.sh scripts/damage_pin.tcl "$RESULTS/3_3_place_gp.odb" "$LOGS/damaged.odb" &&
+    ! scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$LOGS/damaged.odb"
+}
+
+# FUNCTION AND FLOW, SIDE BY SIDE
+check lock signoff lock
+check model python3 tests/test_model.py
+function_checks >"$LOGS/function.log" 2>&1 &
+function_pid=$!
+check flow flow_to_global_place
+wait "$function_pid"
+function_status=$?
+if [ "$function_status" -eq 0 ] && tail -n 1 "$LOGS/function.log" | grep -Eq 'SIGNOFF (PASS|PARTIAL)'; then
+  passed=$((passed + 1))
+  echo "pass  function"
+else
+  failed=$((failed + 1))
+  failures+=(function)
+  echo "FAIL  function, last lines of $LOGS/function.log:"
+  tail -n 25 "$LOGS/function.log" | sed 's/^/    /'
+fi
+
+# PLACED DESIGN
+check flow_constraints scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_3_place_gp.odb" constraints/pearlite_dtu_func.sdc "$FLOW_LOGS/2_1_floorplan.log" "$FLOW_LOGS/3_3_place_gp.log"
+check floorplan_utilization scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan "$RESULTS/2_1_floorplan.odb"
+check floorplan_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/3_3_place_gp.odb"
+check floorplan_check_fails_on_bad_pin floorplan_selftest
+check early signoff run signoff/pearlite_dtu.toml --early "$RESULTS/3_3_place_gp.odb" -j 8 --out build/signoff/ci-early
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
