@@ -41,6 +41,7 @@ export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export POST_SYNTH_TCL       = $(PROJECT_ROOT)/flow/scripts/synth_post.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scripts/floorplan_post.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/place_post_skip_io.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post_detail.tcl
 
 # PLACEMENT
 export PLACE_DENSITY        = 0.62

@@ -17,6 +17,7 @@ ALL_ONES = (1 << BEAT_BYTES) - 1
 
 # Latencies (in stream beats) at which every case must give the same writes and completions.
 LATENCIES = (0, 1, 4, 16, 64, 256, 10**9)
+FF_ENGINES = 1
 
 RESEND_NOTES = [
     "Re-send after a reset: from the start of the stream up to the packet that the reset cut, the",
@@ -270,11 +271,12 @@ def workload_ingress():
     case.snapshots(first)
     case.snapshots(second)
     config = len(case.beats)
+    packet = 512 // FF_ENGINES
     for message in (first, second):
-        for offset in range(0, message.length, 256):
-            case.data(message, offset, 256)
+        for offset in range(0, message.length, packet):
+            case.data(message, offset, packet)
     summary = [
-        "Sustained ingress at FF_ENGINES = 2: back-to-back 256-byte packets (four beats each).",
+        "Sustained ingress at FF_ENGINES = %d: back-to-back %d-byte packets (%d beats each)." % (FF_ENGINES, packet, packet // 64),
         "Message 1 carries 64-byte blocks at 64-byte-aligned addresses with a 128-byte stride,",
         "message 2 carries 4 KiB blocks. Each datatype has level-2 stride 0, so every pass rewrites",
         "the same host buffer and the memory image stays small.",

@@ -48,12 +48,8 @@ module dtu_byte_aligner
   input  logic                  beat_ready
 );
 
-  localparam int QUEUE_DEPTH   = 2;
   localparam int RETIRE_DEPTH  = 4;
-  localparam int LANE_GROUP    = 8;                 // byte lanes served by one copy of a rotation select
   localparam int COARSE_BYTES  = 71;                // 64 lanes plus the fine shift of up to 7
-  localparam int COARSE_GROUPS = (95 + LANE_GROUP - 1) / LANE_GROUP;
-  localparam int FINE_GROUPS   = (67 + LANE_GROUP - 1) / LANE_GROUP;
 
   // WRITTEN BEATS
   logic [BEAT_PTR_W-1:0] written_ptr;               // core_wptr one cycle late, which is always safe
@@ -85,36 +81,56 @@ module dtu_byte_aligner
   assign advance = !out_valid || beat_ready;
 
   // INPUT QUEUE
-  piece_t [QUEUE_DEPTH-1:0] queue_entry;
-  piece_t                   queue_head;
-  logic                     queue_write_index;
-  logic                     queue_read_index;
-  logic [1:0]               queue_count;
-  logic [1:0]               queue_count_next;
-  logic                     queue_push;
-  logic                     queue_pop;
+  // A head register with a spare behind it: the head is read without a multiplexer, and the ready
+  // to the walker is registered.
+  piece_t queue_head;
+  piece_t queue_spare;
+  logic   queue_head_valid;
+  logic   queue_spare_valid;
+  logic   queue_push;
+  logic   queue_pop;
+  logic   head_load;
+  logic   spare_load;
+  logic   spare_valid_next;
+  logic   queue_head_clk;
+  logic   queue_spare_clk;
 
   assign queue_push = piece_valid && piece_ready;
-  assign queue_head = queue_entry[queue_read_index];
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign head_load = (!queue_head_valid || queue_pop) && (queue_spare_valid || queue_push);
+  assign spare_load = queue_push && !(head_load && !queue_spare_valid);
+  assign spare_valid_next = spare_load || (queue_spare_valid && !head_load);
 
-  always_ff @(posedge core_clk) begin
-    if (queue_push) begin
-      queue_entry[queue_write_index] <= piece;
-    end
+  dtu_clock_gate u_queue_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (queue_head_clk)
+  );
+
+  dtu_clock_gate u_queue_spare_gate (
+    .clk         (core_clk),
+    .enable      (spare_load || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (queue_spare_clk)
+  );
+
+  always_ff @(posedge queue_head_clk) begin
+    queue_head <= queue_spare_valid ? queue_spare : piece;
+  end
+
+  always_ff @(posedge queue_spare_clk) begin
+    queue_spare <= piece;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n || flush_clear) begin
-      queue_write_index <= 1'b0;
-      queue_read_index <= 1'b0;
-      queue_count <= '0;
+      queue_head_valid <= 1'b0;
+      queue_spare_valid <= 1'b0;
       piece_ready <= 1'b0;
     end else begin
-      queue_write_index <= queue_write_index ^ queue_push;
-      queue_read_index <= queue_read_index ^ queue_pop;
-      queue_count <= queue_count_next;
-      piece_ready <= !flush_stop && queue_count_next != 2'(QUEUE_DEPTH);
+      queue_head_valid <= head_load || (queue_head_valid && !queue_pop);
+      queue_spare_valid <= spare_valid_next;
+      piece_ready <= !flush_stop && !spare_valid_next;
     end
   end
 
@@ -150,7 +166,7 @@ module dtu_byte_aligner
   assign head_end = {1'b0, head_offset} + queue_head.len;
 
   assign aw_free = !queue_head.burst_first || !aw_valid || aw_ready;
-  assign decode_load = queue_count != 2'd0 && (!decode_valid || request_load) && aw_free && !flush_stop;
+  assign decode_load = queue_head_valid && (!decode_valid || request_load) && aw_free && !flush_stop;
   assign queue_pop = decode_load;
 
   always_ff @(posedge core_clk) begin
@@ -167,25 +183,34 @@ module dtu_byte_aligner
     end
   end
 
+  // The control registers of each stage sit behind a clock gate rather than a load enable, which
+  // keeps the chain of stage enables free of high-fanout nets.
+  logic decode_clk;
+
+  dtu_clock_gate u_decode_gate (
+    .clk         (core_clk),
+    .enable      (decode_load || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (decode_clk)
+  );
+
   // first byte in the upper beat of the window: borrow
   // last byte in the beat after the first: cross
-  always_ff @(posedge core_clk) begin
-    if (decode_load) begin
-      decode_first <= first_pending;
-      decode_beat <= head_beat;
-      decode_beat_next <= head_beat + 1'b1;
-      decode_borrow <= head_offset < head_lane;
-      decode_cross <= head_end > 7'd64;
-      decode_written <= beat_written(head_beat, free_ptr, written_count);
-      decode_written_next <= beat_written(head_beat + 1'b1, free_ptr, written_count);
-      decode_rotation <= head_offset - head_lane;
-      decode_lane <= head_lane;
-      decode_length <= queue_head.len;
-      decode_msg <= queue_head.msg;
-      decode_burst_last <= queue_head.burst_last;
-      decode_packet_last <= queue_head.packet_last;
-      decode_packet_length <= queue_head.packet_length;
-    end
+  always_ff @(posedge decode_clk) begin
+    decode_first <= first_pending;
+    decode_beat <= head_beat;
+    decode_beat_next <= head_beat + 1'b1;
+    decode_borrow <= head_offset < head_lane;
+    decode_cross <= head_end > 7'd64;
+    decode_written <= beat_written(head_beat, free_ptr, written_count);
+    decode_written_next <= beat_written(head_beat + 1'b1, free_ptr, written_count);
+    decode_rotation <= head_offset - head_lane;
+    decode_lane <= head_lane;
+    decode_length <= queue_head.len;
+    decode_msg <= queue_head.msg;
+    decode_burst_last <= queue_head.burst_last;
+    decode_packet_last <= queue_head.packet_last;
+    decode_packet_length <= queue_head.packet_length;
   end
 
   // WRITE REQUEST
@@ -201,11 +226,18 @@ module dtu_byte_aligner
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (decode_load && queue_head.burst_first) begin
-      aw_addr <= queue_head.addr;
-      aw_beats <= queue_head.burst_beats;
-    end
+  logic aw_clk;
+
+  dtu_clock_gate u_aw_gate (
+    .clk         (core_clk),
+    .enable      ((decode_load && queue_head.burst_first) || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_addr <= queue_head.addr;
+    aw_beats <= queue_head.burst_beats;
   end
 
   // WINDOW PLAN
@@ -317,25 +349,32 @@ module dtu_byte_aligner
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (request_load) begin
-      plan_low_beat <= plan_low_beat_next;
-      plan_high_beat <= plan_high_beat_next;
-      request_read <= plan_read;
-      request_beat_read <= plan_read_next ? decode_beat_next : decode_beat;
-      request_low_load <= plan_low_load;
-      request_low_from_ram <= plan_low_from_ram;
-      request_high_load <= plan_high_load;
-      request_high_from_ram <= plan_high_from_ram;
-      request_beat <= decode_beat;
-      request_rotation <= decode_rotation;
-      request_lane <= decode_lane;
-      request_length <= decode_length;
-      request_msg <= decode_msg;
-      request_burst_last <= decode_burst_last;
-      request_packet_last <= decode_packet_last;
-      request_packet_length <= decode_packet_length;
-    end
+  logic request_clk;
+
+  dtu_clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (request_load || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    plan_low_beat <= plan_low_beat_next;
+    plan_high_beat <= plan_high_beat_next;
+    request_read <= plan_read;
+    request_beat_read <= plan_read_next ? decode_beat_next : decode_beat;
+    request_low_load <= plan_low_load;
+    request_low_from_ram <= plan_low_from_ram;
+    request_high_load <= plan_high_load;
+    request_high_from_ram <= plan_high_from_ram;
+    request_beat <= decode_beat;
+    request_rotation <= decode_rotation;
+    request_lane <= decode_lane;
+    request_length <= decode_length;
+    request_msg <= decode_msg;
+    request_burst_last <= decode_burst_last;
+    request_packet_last <= decode_packet_last;
+    request_packet_length <= decode_packet_length;
   end
 
   // PAYLOAD RAM PORT
@@ -353,8 +392,10 @@ module dtu_byte_aligner
   logic                  select_advance;
   logic                  select_low_load;
   logic                  select_low_from_ram;
+  logic                  select_low_from_high;  // complement of select_low_from_ram
   logic                  select_high_load;
   logic                  select_high_from_ram;
+  logic                  select_high_from_low;  // complement of select_high_from_ram
   logic [BEAT_PTR_W-1:0] select_beat;
   logic [5:0]            select_rotation;
   logic [5:0]            select_lane;
@@ -374,22 +415,31 @@ module dtu_byte_aligner
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (request_go) begin
-      select_read <= request_read;
-      select_low_load <= request_low_load;
-      select_low_from_ram <= request_low_from_ram;
-      select_high_load <= request_high_load;
-      select_high_from_ram <= request_high_from_ram;
-      select_beat <= request_beat;
-      select_rotation <= request_rotation;
-      select_lane <= request_lane;
-      select_length <= request_length;
-      select_msg <= request_msg;
-      select_burst_last <= request_burst_last;
-      select_packet_last <= request_packet_last;
-      select_packet_length <= request_packet_length;
-    end
+  logic select_clk;
+
+  dtu_clock_gate u_select_gate (
+    .clk         (core_clk),
+    .enable      (request_go || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_read <= request_read;
+    select_low_load <= request_low_load;
+    select_low_from_ram <= request_low_from_ram;
+    select_low_from_high <= !request_low_from_ram;
+    select_high_load <= request_high_load;
+    select_high_from_ram <= request_high_from_ram;
+    select_high_from_low <= !request_high_from_ram;
+    select_beat <= request_beat;
+    select_rotation <= request_rotation;
+    select_lane <= request_lane;
+    select_length <= request_length;
+    select_msg <= request_msg;
+    select_burst_last <= request_burst_last;
+    select_packet_last <= request_packet_last;
+    select_packet_length <= request_packet_length;
   end
 
   // WINDOW STAGE
@@ -413,16 +463,16 @@ module dtu_byte_aligner
   );
 
   always_ff @(posedge window_low_clk) begin
-    window_low <= select_low_from_ram ? ram_read_data : window_high;
+    window_low <= (ram_read_data & {512{select_low_from_ram}}) | (window_high & {512{select_low_from_high}});
   end
 
   always_ff @(posedge window_high_clk) begin
-    window_high <= select_high_from_ram ? ram_read_data : window_low;
+    window_high <= (ram_read_data & {512{select_high_from_ram}}) | (window_low & {512{select_high_from_low}});
   end
 
   logic                    window_valid;
-  logic [2:0]              window_coarse;
-  logic [2:0]              window_coarse_n;
+  logic [2:0]              coarse_shift;      // rotation bits 5:3
+  logic [2:0]              coarse_keep;       // their complement
   logic [2:0]              window_fine;
   logic [5:0]              window_lane;
   logic [6:0]              window_length;
@@ -439,23 +489,31 @@ module dtu_byte_aligner
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (select_advance) begin
-      window_coarse <= select_rotation[5:3];
-      window_coarse_n <= ~select_rotation[5:3];
-      window_fine <= select_rotation[2:0];
-      window_lane <= select_lane;
-      window_length <= select_length;
-      window_msg <= select_msg;
-      window_burst_last <= select_burst_last;
-      window_packet_last <= select_packet_last;
-      window_packet_length <= select_packet_length;
-    end
+  logic window_control_clk;
+
+  dtu_clock_gate u_window_control_gate (
+    .clk         (core_clk),
+    .enable      (select_advance || !core_srst_n),
+    .test_enable (scan_en),
+    .gclk        (window_control_clk)
+  );
+
+  always_ff @(posedge window_control_clk) begin
+    coarse_shift <= select_rotation[5:3];
+    coarse_keep <= ~select_rotation[5:3];
+    window_fine <= select_rotation[2:0];
+    window_lane <= select_lane;
+    window_length <= select_length;
+    window_msg <= select_msg;
+    window_burst_last <= select_burst_last;
+    window_packet_last <= select_packet_last;
+    window_packet_length <= select_packet_length;
   end
 
   // COARSE ROTATION
-  // Shift by 32, 16 and 8 bytes; the fine stage needs 7 bytes beyond lane 63. The top byte of the
-  // window is never selected, since the rotation is below 64.
+  // Shift by 32, 16 and 8 bytes. The fine stage needs 7 bytes beyond lane 63, and the top byte of
+  // the window is never selected. Each select is held in a true and a complement register, as are
+  // the window loads above, so that every 2:1 multiplexer maps to one AND-OR cell rather than two.
   logic [126:0][7:0]         window_bytes;
   logic [94:0][7:0]          coarse_32;
   logic [78:0][7:0]          coarse_16;
@@ -464,23 +522,23 @@ module dtu_byte_aligner
   assign window_bytes = {window_high[503:0], window_low};
 
   for (genvar i = 0; i < 95; i++) begin : g_coarse_32
-    assign coarse_32[i] = (window_bytes[i + 32] & {8{window_coarse[2]}}) | (window_bytes[i] & {8{window_coarse_n[2]}});
+    assign coarse_32[i] = (window_bytes[i + 32] & {8{coarse_shift[2]}}) | (window_bytes[i] & {8{coarse_keep[2]}});
   end
 
   for (genvar i = 0; i < 79; i++) begin : g_coarse_16
-    assign coarse_16[i] = (coarse_32[i + 16] & {8{window_coarse[1]}}) | (coarse_32[i] & {8{window_coarse_n[1]}});
+    assign coarse_16[i] = (coarse_32[i + 16] & {8{coarse_shift[1]}}) | (coarse_32[i] & {8{coarse_keep[1]}});
   end
 
   for (genvar i = 0; i < COARSE_BYTES; i++) begin : g_coarse_8
-    assign coarse_8[i] = (coarse_16[i + 8] & {8{window_coarse[0]}}) | (coarse_16[i] & {8{window_coarse_n[0]}});
+    assign coarse_8[i] = (coarse_16[i + 8] & {8{coarse_shift[0]}}) | (coarse_16[i] & {8{coarse_keep[0]}});
   end
 
   // SHIFT STAGE
   logic                         shift_clk;
   logic [COARSE_BYTES-1:0][7:0] shift_data;
   logic                         shift_valid;
-  logic [2:0]                   shift_fine;
-  logic [2:0]                   shift_fine_n;
+  logic [2:0]                   fine_shift;   // rotation bits 2:0
+  logic [2:0]                   fine_keep;    // their complement
   logic [5:0]                   shift_lane;
   logic [6:0]                   shift_length;
   logic [MSG_W-1:0]             shift_msg;
@@ -497,6 +555,14 @@ module dtu_byte_aligner
 
   always_ff @(posedge shift_clk) begin
     shift_data <= coarse_8;
+    fine_shift <= window_fine;
+    fine_keep <= ~window_fine;
+    shift_lane <= window_lane;
+    shift_length <= window_length;
+    shift_msg <= window_msg;
+    shift_burst_last <= window_burst_last;
+    shift_packet_last <= window_packet_last;
+    shift_packet_length <= window_packet_length;
   end
 
   always_ff @(posedge core_clk) begin
@@ -507,34 +573,21 @@ module dtu_byte_aligner
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance && window_valid) begin
-      shift_fine <= window_fine;
-      shift_fine_n <= ~window_fine;
-      shift_lane <= window_lane;
-      shift_length <= window_length;
-      shift_msg <= window_msg;
-      shift_burst_last <= window_burst_last;
-      shift_packet_last <= window_packet_last;
-      shift_packet_length <= window_packet_length;
-    end
-  end
-
   // FINE ROTATION
   logic [66:0][7:0] fine_4;
   logic [64:0][7:0] fine_2;
   logic [63:0][7:0] fine_1;
 
   for (genvar i = 0; i < 67; i++) begin : g_fine_4
-    assign fine_4[i] = (shift_data[i + 4] & {8{shift_fine[2]}}) | (shift_data[i] & {8{shift_fine_n[2]}});
+    assign fine_4[i] = (shift_data[i + 4] & {8{fine_shift[2]}}) | (shift_data[i] & {8{fine_keep[2]}});
   end
 
   for (genvar i = 0; i < 65; i++) begin : g_fine_2
-    assign fine_2[i] = (fine_4[i + 2] & {8{shift_fine[1]}}) | (fine_4[i] & {8{shift_fine_n[1]}});
+    assign fine_2[i] = (fine_4[i + 2] & {8{fine_shift[1]}}) | (fine_4[i] & {8{fine_keep[1]}});
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_fine_1
-    assign fine_1[i] = (fine_2[i + 1] & {8{shift_fine[0]}}) | (fine_2[i] & {8{shift_fine_n[0]}});
+    assign fine_1[i] = (fine_2[i + 1] & {8{fine_shift[0]}}) | (fine_2[i] & {8{fine_keep[0]}});
   end
 
   // STROBES
@@ -557,6 +610,10 @@ module dtu_byte_aligner
   always_ff @(posedge out_clk) begin
     beat_data <= fine_1;
     beat_strobe <= strobe;
+    beat_last <= shift_burst_last;
+    beat_msg <= shift_msg;
+    beat_packet_last <= shift_packet_last;
+    beat_packet_length <= shift_packet_length;
   end
 
   always_ff @(posedge core_clk) begin
@@ -564,15 +621,6 @@ module dtu_byte_aligner
       out_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= shift_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (advance && shift_valid) begin
-      beat_last <= shift_burst_last;
-      beat_msg <= shift_msg;
-      beat_packet_last <= shift_packet_last;
-      beat_packet_length <= shift_packet_length;
     end
   end
 
@@ -591,14 +639,13 @@ module dtu_byte_aligner
   logic                                    retire_pop;
   logic                                    head_skip;
   logic [BEAT_PTR_W-1:0]                   head_free_end;
-  logic                                    head_written;
+  logic                                    head_written;      // a cycle late, cleared by a pop
   logic                                    head_partial;
   logic [3:0]                              packets_done;
 
   assign retire_push = retire_valid && retire_ready;
   assign head_skip = retire_skip[retire_read_index];
   assign head_free_end = retire_end[retire_read_index];
-  assign head_written = BEAT_PTR_W'(head_free_end - free_ptr) <= written_count;
   assign retire_pop = retire_count != 3'd0 && !flush_stop
                       && (head_skip ? head_written : packets_done != 4'd0);
   assign head_partial = retire_count != 3'd0 && !flush_stop && !head_skip
@@ -618,12 +665,14 @@ module dtu_byte_aligner
       retire_read_index <= '0;
       retire_count <= '0;
       retire_ready <= 1'b0;
+      head_written <= 1'b0;
       packets_done <= '0;
     end else begin
       retire_write_index <= retire_write_index + 2'(retire_push);
       retire_read_index <= retire_read_index + 2'(retire_pop);
       retire_count <= retire_count_next;
       retire_ready <= !flush_stop && retire_count_next != 3'(RETIRE_DEPTH);
+      head_written <= !retire_pop && BEAT_PTR_W'(head_free_end - free_ptr) <= written_count;
       packets_done <= packets_done + 4'(select_advance && select_packet_last)
                       - 4'(retire_pop && !head_skip);
     end

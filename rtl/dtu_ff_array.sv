@@ -65,9 +65,8 @@ module dtu_ff_array
   logic [127:0]          read_snapshot;
 
   // TURNS
-  // Headers go to the engines in turn, and reads and results follow the same order. An engine takes
-  // one header at a time into its memory read, so the engine whose turn it is to read is the only one
-  // that can be waiting.
+  // Headers go to the engines in turn, and reads and results follow the same order, so the oldest
+  // waiting read and the oldest result always belong to the engine whose turn it is.
   logic [TURN_W-1:0]     request_turn;
   logic [TURN_W-1:0]     read_turn;
   logic [TURN_W-1:0]     result_turn;

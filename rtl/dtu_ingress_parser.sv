@@ -1,4 +1,4 @@
-// Ingress parser: registers the stream, checks packet framing and feeds the payload buffer and header FIFO.
+// Ingress parser that registers the stream, checks packet framing and feeds the payload buffer and header FIFO.
 module dtu_ingress_parser
   import dtu_pkg::*;
 (
@@ -57,46 +57,6 @@ module dtu_ingress_parser
   assign accept = port_valid && port_ready;
   assign clear  = !rx_srst_n || flush_stop || flush_clear;
 
-  // SKID ENTRY
-  // A beat that arrives while the parser is busy keeps its data in the beat register and
-  // its control here; the registered ready lets at most one such beat through.
-  logic               skid_valid;
-  logic [63:0]        skid_keep;
-  logic [TU_USED-1:0] skid_user;
-  logic               skid_last;
-
-  logic               in_valid;
-  logic [63:0]        in_keep;
-  logic [TU_USED-1:0] in_user;
-  logic               in_last;
-
-  assign in_valid = skid_valid || accept;
-  assign in_keep  = skid_valid ? skid_keep : port_keep;
-  assign in_user  = skid_valid ? skid_user : port_user;
-  assign in_last  = skid_valid ? skid_last : port_last;
-
-  // HEADER FIELDS
-  logic                    in_sop;
-  pkt_type_t               in_kind;
-  logic [MSG_W-1:0]        in_msg;
-  logic [DT_W-1:0]         in_datatype;
-  logic [OFFSET_W-1:0]     in_offset;
-  logic [PLEN_W-1:0]       in_length;
-  logic                    length_bad;
-  logic                    single_beat;
-  logic [BEAT_COUNT_W-1:0] beats_after_first;
-
-  assign in_sop      = in_user[TU_SOP];
-  assign in_kind     = pkt_type_t'(in_user[TU_TYPE_LO +: 2]);
-  assign in_msg      = in_user[TU_MSG_LO +: MSG_W];
-  assign in_datatype = in_user[TU_DT_LO +: DT_W];
-  assign in_offset   = in_user[TU_OFF_LO +: OFFSET_W];
-  assign in_length   = in_user[TU_LEN_LO +: PLEN_W];
-
-  assign length_bad        = (in_length == '0) || (in_length > PLEN_W'(4096));
-  assign single_beat       = (in_length <= PLEN_W'(64));
-  assign beats_after_first = in_length[11:6] - BEAT_COUNT_W'(in_length[5:0] == '0);
-
   // FRAMING STATE
   logic                    in_packet;     // a first beat has been taken, tlast not yet
   logic                    discard;       // rest of the packet is dropped up to tlast
@@ -107,6 +67,81 @@ module dtu_ingress_parser
   logic [BEAT_COUNT_W-1:0] fill_left;     // filler beats still to write
   logic                    marker_owed;   // marker of a single-beat packet, pushed next cycle
 
+  // BEAT CHECKS
+  // Length and tkeep are checked on the port flops, ahead of the skid select, to keep the
+  // compare off the end of the decision path.
+  logic [PLEN_W-1:0] port_length;
+  logic [63:0]       first_tail_keep;
+  logic [63:0]       body_tail_keep;
+  logic              port_single;         // length 1 to 64
+  logic              port_length_bad;     // length 0 or over 4096
+  logic              port_keep_full;
+  logic              port_keep_first_end; // tkeep of a first beat that is also the last
+  logic              port_keep_body_end;  // tkeep of the last beat of the current packet
+
+  assign port_length = port_user[TU_LEN_LO +: PLEN_W];
+
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      first_tail_keep[lane] = (port_length[5:0] == '0) || (6'(lane) < port_length[5:0]);
+      body_tail_keep[lane]  = (tail_bytes == '0) || (6'(lane) < tail_bytes);
+    end
+  end
+
+  assign port_single         = (port_length <= PLEN_W'(64));
+  assign port_length_bad     = (port_length == '0) || (port_length > PLEN_W'(4096));
+  assign port_keep_full      = (port_keep == '1);
+  assign port_keep_first_end = (port_keep == first_tail_keep);
+  assign port_keep_body_end  = (port_keep == body_tail_keep);
+
+  // SKID ENTRY
+  // A beat that arrives while the parser is busy keeps its data in the beat register and
+  // its control here. Ready falls in the cycle after the parser turns busy, so at most one
+  // beat is parked, and it is taken in the first cycle that is not busy, before ready can
+  // let another beat in. The parser turns busy only at a tlast, so a parked beat is always
+  // checked as a first beat.
+  logic               skid_valid;
+  logic [TU_USED-1:0] skid_user;
+  logic               skid_last;
+  logic               skid_single;
+  logic               skid_length_bad;
+  logic               skid_keep_full;
+  logic               skid_keep_first_end;
+
+  logic               in_valid;
+  logic [TU_USED-1:0] in_user;
+  logic               in_last;
+  logic               in_single;
+  logic               in_length_bad;
+  logic               in_keep_full;
+  logic               in_keep_first_end;
+
+  assign in_valid          = skid_valid || accept;
+  assign in_user           = skid_valid ? skid_user : port_user;
+  assign in_last           = skid_valid ? skid_last : port_last;
+  assign in_single         = skid_valid ? skid_single : port_single;
+  assign in_length_bad     = skid_valid ? skid_length_bad : port_length_bad;
+  assign in_keep_full      = skid_valid ? skid_keep_full : port_keep_full;
+  assign in_keep_first_end = skid_valid ? skid_keep_first_end : port_keep_first_end;
+
+  // HEADER FIELDS
+  logic                    in_sop;
+  pkt_type_t               in_kind;
+  logic [MSG_W-1:0]        in_msg;
+  logic [DT_W-1:0]         in_datatype;
+  logic [OFFSET_W-1:0]     in_offset;
+  logic [PLEN_W-1:0]       in_length;
+  logic [BEAT_COUNT_W-1:0] beats_after_first;
+
+  assign in_sop      = in_user[TU_SOP];
+  assign in_kind     = pkt_type_t'(in_user[TU_TYPE_LO +: 2]);
+  assign in_msg      = in_user[TU_MSG_LO +: MSG_W];
+  assign in_datatype = in_user[TU_DT_LO +: DT_W];
+  assign in_offset   = in_user[TU_OFF_LO +: OFFSET_W];
+  assign in_length   = in_user[TU_LEN_LO +: PLEN_W];
+
+  assign beats_after_first = in_length[11:6] - BEAT_COUNT_W'(in_length[5:0] == '0);
+
   logic fill_active;
   logic busy;
   logic take;
@@ -116,21 +151,18 @@ module dtu_ingress_parser
   assign take        = in_valid && !busy && !clear;
 
   // TKEEP CHECK
-  logic [5:0]  check_tail;
-  logic        check_is_tail;
-  logic [63:0] tail_keep;
-  logic        keep_error;
-
-  assign check_tail    = in_packet ? tail_bytes : in_length[5:0];
-  assign check_is_tail = in_packet ? (beats_left == BEAT_COUNT_W'(1)) : single_beat;
+  logic check_is_tail;
+  logic keep_error;
 
   always_comb begin
-    for (int lane = 0; lane < 64; lane++) begin
-      tail_keep[lane] = (check_tail == '0) || (6'(lane) < check_tail);
+    if (in_packet) begin
+      check_is_tail = (beats_left == BEAT_COUNT_W'(1));
+      keep_error    = check_is_tail ? !port_keep_body_end : !in_keep_full;
+    end else begin
+      check_is_tail = in_single;
+      keep_error    = in_single ? !in_keep_first_end : !in_keep_full;
     end
   end
-
-  assign keep_error = check_is_tail ? (in_keep != tail_keep) : (in_keep != '1);
 
   // BEAT DECISION
   logic first_good;      // first beat of a packet with a good length
@@ -145,8 +177,8 @@ module dtu_ingress_parser
   logic fill_start;
   logic [BEAT_COUNT_W-1:0] fill_count;
 
-  assign first_good = take && !in_packet && in_sop && !length_bad;
-  assign first_bad  = take && !in_packet && in_sop && length_bad;
+  assign first_good = take && !in_packet && in_sop && !in_length_bad;
+  assign first_bad  = take && !in_packet && in_sop && in_length_bad;
   assign body       = take && in_packet && !discard;
   assign body_skip  = take && in_packet && discard;
 
@@ -178,8 +210,8 @@ module dtu_ingress_parser
       end
       if (first_good) begin
         in_packet <= !in_last;
-        discard   <= !in_last && single_beat;
-        error     <= single_beat || keep_error;
+        discard   <= !in_last && in_single;
+        error     <= in_single || keep_error;
       end else if (first_bad) begin
         in_packet <= !in_last;
         discard   <= !in_last;
@@ -208,10 +240,8 @@ module dtu_ingress_parser
   end
 
   // SKID AND READY
-  logic skid_next;
   logic busy_next;
 
-  assign skid_next = in_valid && !take && !clear;
   assign busy_next = owe_marker
                   || fill_start
                   || (fill_active && !(fill_step && fill_left == BEAT_COUNT_W'(1)));
@@ -221,16 +251,19 @@ module dtu_ingress_parser
       skid_valid  <= 1'b0;
       rx_tready_q <= 1'b0;
     end else begin
-      skid_valid  <= skid_next;
-      rx_tready_q <= !flush_stop && buf_space_ok && hdr_space_ok && !busy_next && !skid_next;
+      skid_valid  <= in_valid && !take && !clear;
+      rx_tready_q <= !flush_stop && buf_space_ok && hdr_space_ok && !busy_next;
     end
   end
 
   always_ff @(posedge rx_clk) begin
     if (accept && !skid_valid) begin
-      skid_keep <= port_keep;
-      skid_user <= port_user;
-      skid_last <= port_last;
+      skid_user           <= port_user;
+      skid_last           <= port_last;
+      skid_single         <= port_single;
+      skid_length_bad     <= port_length_bad;
+      skid_keep_full      <= port_keep_full;
+      skid_keep_first_end <= port_keep_first_end;
     end
   end
 

@@ -10,6 +10,7 @@ module dtu_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic stage4;
 
   // ASYNCHRONOUS ASSERTION, SYNCHRONOUS RELEASE
   always_ff @(posedge clk or negedge rst_pin_n) begin
@@ -23,12 +24,14 @@ module dtu_reset_sync (
   end
 
   // SYNCHRONOUS ASSERTION
+  // stage2 falls at any moment, so two flops settle it before it reaches synchronous logic.
   always_ff @(posedge clk) begin
     stage3 <= stage2;
+    stage4 <= stage3;
   end
 
   // Test mode hands both resets to the pin, so scan controls them directly.
   assign arst_n = test_mode ? rst_pin_n : stage2;
-  assign srst_n = test_mode ? rst_pin_n : stage3;
+  assign srst_n = test_mode ? rst_pin_n : stage4;
 
 endmodule

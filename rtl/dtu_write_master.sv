@@ -106,8 +106,9 @@ module dtu_write_master
     end
   end
 
+  // copied on every accept; the copy counts only when the request does not go straight to the port
   always_ff @(posedge core_clk) begin
-    if (aw_accept && !aw_commit) begin
+    if (aw_accept) begin
       aw_skid_addr <= aw_addr;
       aw_skid_beats <= aw_beats;
     end
@@ -148,11 +149,21 @@ module dtu_write_master
   logic [2:0]                   length_write_index;
   logic [2:0]                   length_read_index;
   logic [3:0]                   length_count;
+  logic [3:0]                   length_count_next;
   logic                         length_pop;
   logic [5:0]                   length_head;
 
   assign length_full = length_count == 4'(LENGTH_DEPTH);
   assign length_head = length_entry[length_read_index];
+
+  // both ready inputs reach this count, so it selects between precomputed values
+  always_comb begin
+    case ({aw_commit, length_pop})
+      2'b10: length_count_next = length_count + 1'b1;
+      2'b01: length_count_next = length_count - 1'b1;
+      default: length_count_next = length_count;
+    endcase
+  end
 
   always_ff @(posedge core_clk) begin
     if (aw_commit) begin
@@ -168,7 +179,7 @@ module dtu_write_master
     end else begin
       length_write_index <= length_write_index + 3'(aw_commit);
       length_read_index <= length_read_index + 3'(length_pop);
-      length_count <= length_count + 4'(aw_commit) - 4'(length_pop);
+      length_count <= length_count_next;
     end
   end
 

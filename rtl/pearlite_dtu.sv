@@ -2,7 +2,7 @@
 module pearlite_dtu
   import dtu_pkg::*;
 #(
-  parameter int FF_ENGINES = 2
+  parameter int FF_ENGINES = 1  // 1 to 3; one engine comes nearest the planned cell count
 ) (
   input  logic         rx_clk,
   input  logic         rx_rst_n,

@@ -169,7 +169,11 @@ report_item macro_inside_core [expr {[llength $outside] == 0}] "[llength $outsid
 report_item macro_orientation [expr {[llength $bad_orient] == 0}] "pins face their channel (R0 or MY): [llength $bad_orient] otherwise $bad_orient"
 report_item macro_fixed [expr {[llength $unfixed] == 0}] "[llength $unfixed] not fixed"
 
-# Macros must not overlap; a channel between two macros side by side must take hold buffers (4 um).
+# Macros must not overlap. Where a macro's pin edge (west for R0, east for MY) faces another macro,
+# the channel between them must take hold buffers (4 um); back-to-back pairs face no pins.
+proc pin_edge {inst} {
+  return [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+}
 set overlaps 0
 set narrow 0
 set min_channel 4.0
@@ -185,9 +189,11 @@ foreach a $macros {
     if {$x_gap < 0 && $y_gap < 0} {
       incr overlaps
     }
-    # Facing pin edges (a gap across x with overlapping rows) need a full channel.
-    if {$y_gap < 0 && $x_gap > 0 && $x_gap < $min_channel * $dbu} {
-      incr narrow
+    if {$y_gap < 0 && $x_gap >= 0 && $x_gap < $min_channel * $dbu} {
+      lassign [expr {[$ba xMin] < [$bb xMin] ? [list $a $b] : [list $b $a]}] west east
+      if {[pin_edge $west] eq "east" || [pin_edge $east] eq "west"} {
+        incr narrow
+      }
     }
   }
 }
@@ -196,6 +202,7 @@ report_item macro_channels [expr {$narrow == 0}] "$narrow channels narrower than
 
 # Halo: no standard cell within 1 um of a macro's pin edge.
 set crowded 0
+set crowded_example ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} {
@@ -207,11 +214,12 @@ foreach inst [$block getInsts] {
     if {[$box xMax] > [$mb xMin] - $dbu && [$box xMin] < [$mb xMax] + $dbu && [$box yMax] > [$mb yMin] && [$box yMin] < [$mb yMax]} {
       if {![string match TAPCELL* [$master getName]]} {
         incr crowded
+        set crowded_example "[$inst getName] by [$macro getName]"
       }
     }
   }
 }
-report_item macro_keepout [expr {$crowded == 0}] "$crowded cells inside a macro's 1 um keep-out"
+report_item macro_keepout [expr {$crowded == 0}] "$crowded cells inside a macro's 1 um keep-out $crowded_example"
 
 # THRESHOLD VOLTAGE MIX
 set cells 0
@@ -248,7 +256,10 @@ foreach net [$block getNets] {
     }
   }
 }
-set flow_top [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : ""}]
+set flow_top ""
+set handle [open flow/config.mk]
+regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} [read $handle] -> flow_top
+close $handle
 report_item signal_layers [expr {$high_wires == 0 && $flow_top eq "M7"}] "top signal layer '$flow_top', $high_wires signal shapes on M8 or M9"
 
 set mesh_layers {}
@@ -295,6 +306,39 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] $inst
   }
 }
+# Flops reached from a net, looking through buffers and inverters that repair may have added.
+proc chain_sinks {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  for {set step 0} {$step < 16 && [llength $pending]} {incr step} {
+    set next_nets {}
+    foreach current $pending {
+      foreach bterm [$current getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set pending $next_nets
+  }
+  return [list $flops $ports]
+}
+
 set visited {}
 set chain_faults {}
 set longest 0
@@ -303,36 +347,30 @@ for {set chain 0} {$chain < 32} {incr chain} {
   set length 0
   set domain ""
   set end_ok 0
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set end_ok 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SI"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[dict exists $visited [$inst getName]]} {
-        lappend chain_faults "chain $chain loops at [$inst getName]"
-        break
-      }
-      dict set visited [$inst getName] $chain
-      incr length
-      set port [clock_port_of $inst]
-      if {$domain eq ""} {
-        set domain $port
-      } elseif {$port ne $domain} {
-        lappend chain_faults "chain $chain mixes $domain and $port"
-      }
-      set next [[$inst findITerm QN] getNet]
-    }
-    if {$end_ok} {
+  while {$net ne "NULL" && !$end_ok} {
+    lassign [chain_sinks $net] flops ports
+    if {"scan_out\[$chain\]" in $ports} {
+      set end_ok 1
       break
     }
-    set net $next
+    if {[llength $flops] != 1} {
+      lappend chain_faults "chain $chain branches to [llength $flops] flops after $length"
+      break
+    }
+    set inst [lindex $flops 0]
+    if {[dict exists $visited [$inst getName]]} {
+      lappend chain_faults "chain $chain loops at [$inst getName]"
+      break
+    }
+    dict set visited [$inst getName] $chain
+    incr length
+    set port [clock_port_of $inst]
+    if {$domain eq ""} {
+      set domain $port
+    } elseif {$port ne $domain} {
+      lappend chain_faults "chain $chain mixes $domain and $port"
+    }
+    set net [[$inst findITerm QN] getNet]
   }
   if {!$end_ok} {
     lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"

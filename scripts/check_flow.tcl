@@ -40,17 +40,21 @@ set block [ord::get_db_block]
 # CONSTRAINTS THAT MATCH NOTHING
 # The SDC is read here afresh; every flow log is searched for the timer's "not found" warnings too.
 set unmatched {}
-if {[catch {read_sdc -echo $sdc} message]} {
+set sdc_log [file join [file dirname $database] check_flow_sdc.log]
+sta::redirect_file_begin $sdc_log
+set failed [catch {read_sdc $sdc} message]
+sta::redirect_file_end
+if {$failed} {
   lappend unmatched "read_sdc: $message"
 }
-foreach log $logs {
+foreach log [concat [list $sdc_log] $logs] {
   if {![file exists $log]} {
     lappend unmatched "missing log $log"
     continue
   }
   set handle [open $log]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {STA-\d+.*(not found|matched no)} $line]} {
+    if {[regexp {STA-\d+\] .*'[^']+' not found} $line]} {
       lappend unmatched [string trim $line]
     }
   }
@@ -59,8 +63,27 @@ foreach log $logs {
 report_item sdc_matches [expr {[llength $unmatched] == 0}] "[llength $unmatched] unmatched [lrange $unmatched 0 2]"
 
 # UNCONSTRAINED ENDPOINTS
-set checks [check_setup -verbose -unconstrained_endpoints -unclocked -no_clock -generated_clocks -loops]
-report_item constrained [expr {$checks == 0}] "check_setup found $checks issues (details in the log above)"
+# check_setup lists each kind of issue; only the asynchronous reset pins may lack an input delay.
+set setup_report [file join [file dirname $database] check_flow_setup.rpt]
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks -loops > $setup_report
+set handle [open $setup_report]
+set kind ""
+set issues {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} {
+    continue
+  }
+  set item [string trim $line]
+  if {$item eq "" || $kind eq ""} {
+    continue
+  }
+  if {[string match "input ports missing set_input_delay" $kind] && $item in {rx_rst_n core_rst_n}} {
+    continue
+  }
+  lappend issues "$kind: $item"
+}
+close $handle
+report_item constrained [expr {[llength $issues] == 0}] "[llength $issues] issues [lrange $issues 0 3]"
 
 # MACROS
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

@@ -32,14 +32,20 @@ function_checks() {
   signoff run signoff/pearlite_dtu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
 }
 
-flow_to_global_place() {
-  make global-place FLOW_THREADS=8
+flow_to_placement() {
+  make place FLOW_THREADS=8
 }
 
 floorplan_selftest() {
   # A database with a completion pin moved into the free B0 segment must fail the check.
-  scripts/openroad_script.sh scripts/damage_pin.tcl "$RESULTS/3_3_place_gp.odb" "$LOGS/damaged.odb" &&
+  scripts/openroad_script.sh scripts/damage_pin.tcl "$RESULTS/3_place.odb" "$LOGS/damaged.odb" &&
     ! scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$LOGS/damaged.odb"
+}
+
+flow_check_selftest() {
+  # An SDC that names a port the design lacks must fail the flow check.
+  { cat constraints/pearlite_dtu_func.sdc; echo 'set_input_delay -clock core_clk 10 [get_ports no_such_port]'; } > "$LOGS/unmatched.sdc" &&
+    ! scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_place.odb" "$LOGS/unmatched.sdc" "$FLOW_LOGS/3_3_place_gp.log"
 }
 
 # FUNCTION AND FLOW, SIDE BY SIDE
@@ -47,7 +53,7 @@ check lock signoff lock
 check model python3 tests/test_model.py
 function_checks >"$LOGS/function.log" 2>&1 &
 function_pid=$!
-check flow flow_to_global_place
+check flow flow_to_placement
 wait "$function_pid"
 function_status=$?
 if [ "$function_status" -eq 0 ] && tail -n 1 "$LOGS/function.log" | grep -Eq 'SIGNOFF (PASS|PARTIAL)'; then
@@ -61,11 +67,12 @@ else
 fi
 
 # PLACED DESIGN
-check flow_constraints scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_3_place_gp.odb" constraints/pearlite_dtu_func.sdc "$FLOW_LOGS/2_1_floorplan.log" "$FLOW_LOGS/3_3_place_gp.log"
+check flow_constraints scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_place.odb" constraints/pearlite_dtu_func.sdc "$FLOW_LOGS/2_1_floorplan.log" "$FLOW_LOGS/3_3_place_gp.log" "$FLOW_LOGS/3_4_place_resized.log"
 check floorplan_utilization scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan "$RESULTS/2_1_floorplan.odb"
-check floorplan_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/3_3_place_gp.odb"
+check floorplan_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/3_place.odb"
 check floorplan_check_fails_on_bad_pin floorplan_selftest
-check early signoff run signoff/pearlite_dtu.toml --early "$RESULTS/3_3_place_gp.odb" -j 8 --out build/signoff/ci-early
+check flow_check_fails_on_unmatched_sdc flow_check_selftest
+check early signoff run signoff/pearlite_dtu.toml --early "$RESULTS/3_place.odb" -j 8 --out build/signoff/ci-early
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -47,3 +47,30 @@ scheme = "reset"
 from = ["rx_rst_n", "core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode hands the reset pins straight to the logic and the tester holds them released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush.cmd", "u_flush.done", "u_flush.rx_req", "u_payload.wptr_gray", "u_payload.free_gray", "u_headers.wptr_gray", "u_headers.rptr_gray"]
+reason = "flush handshake levels and Gray-coded FIFO pointers, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_headers.entries"]
+reason = "header words are loaded into the core's head register only behind the synchronized write pointer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rx_tuser[63]", "rx_tuser[62]", "rx_tuser[61]", "rx_tuser[60]", "rx_tuser[59]", "rx_tuser[58]", "rx_tuser[57]", "rx_tuser[56]", "rx_tuser[55]", "rx_tuser[54]", "rx_tuser[53]", "rx_tuser[52]", "rx_tuser[51]", "rx_tuser[50]", "rx_tuser[49]", "rx_tuser[48]", "rx_tuser[47]", "rx_tuser[46]"]
+reason = "reserved header bits, ignored by specification"
+
+[[allow]]
+what = "constant_output"
+names = ["host_awid", "host_awsize", "host_awburst", "host_awaddr[63]", "host_awaddr[62]", "host_awaddr[61]", "host_awaddr[60]", "host_awaddr[59]", "host_awaddr[58]", "host_awaddr[57]", "host_awaddr[56]", "host_awaddr[55]", "host_awaddr[54]", "host_awaddr[53]", "host_awaddr[52]", "host_awaddr[51]", "host_awaddr[50]", "host_awaddr[49]", "host_awaddr[48]", "cpl_data[127]", "cpl_data[126]", "cpl_data[125]", "cpl_data[124]"]
+reason = "one write ID, 64-byte INCR bursts, 48-bit host addresses and the reserved completion bits are fixed by specification"

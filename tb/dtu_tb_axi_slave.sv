@@ -133,7 +133,9 @@ module dtu_tb_axi_slave (
     logic [7:0] owner;
     logic [511:0] byte_mask;
     bit end_of_burst;
-    burst = bursts[next_w_burst];
+    longint key;
+    key = next_w_burst;
+    burst = bursts[key];
     position = int'(burst.beats_seen);
     line_addr = (burst.addr & ~64'd63) + 64 * longint'(position);
 
@@ -207,7 +209,7 @@ module dtu_tb_axi_slave (
       burst.due_cycle = core_cycle;
       next_w_burst++;
     end
-    bursts[burst.sequence_number] = burst;
+    bursts[key] = burst;
   endfunction
 
   function automatic void take_w(logic [63:0] strobe, logic [511:0] data, logic last);
@@ -278,7 +280,9 @@ module dtu_tb_axi_slave (
     case (w_stall)
       STALL_SINGLE: begin
         if (host_wvalid && !w_target_valid) begin
-          beats = next_w_burst < next_burst ? int'(bursts[next_w_burst].awlen) + 1 : 4;
+          beats = 4;
+          if (bursts.exists(next_w_burst))
+            beats = int'(bursts[next_w_burst].awlen) + 1;
           w_target = w_sweep % beats;
           w_sweep++;
           w_target_valid = 1;

@@ -8,10 +8,15 @@ package dtu_tb_pkg;
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
   int              errors = 0;
 
+  // Time in ns whatever the time unit of the build.
+  function automatic real now_ns();
+    return $realtime / 1.0ns;
+  endfunction
+
   function automatic void report_error(string text);
     errors++;
     if (errors <= 40)
-      $display("ERROR %0.3f ns [%s]: %s", $realtime, case_name, text);
+      $display("ERROR %0.3f ns [%s]: %s", now_ns(), case_name, text);
     else if (errors == 41)
       $display("ERROR further errors are counted but not printed");
   endfunction

@@ -42,6 +42,13 @@ module dtu_tb_response_model (
     return count;
   endfunction
 
+  // Reading a missing key would add it, so every read is behind exists().
+  function automatic bit front_complete();
+    if (!bursts.exists(next_answer))
+      return 0;
+    return bursts[next_answer].complete;
+  endfunction
+
   function automatic bit response_ready();
     burst_t burst;
     if (!bursts.exists(next_answer))
@@ -103,7 +110,7 @@ module dtu_tb_response_model (
           showing = 1;
         end else begin
           valid_q <= 1'b0;
-          if (response_mode == RESPONSE_BATCH && !(bursts.exists(next_answer) && bursts[next_answer].complete))
+          if (response_mode == RESPONSE_BATCH && !front_complete())
             releasing = 0;
         end
       end

@@ -66,6 +66,7 @@ module dtu_tb_stream_driver (
     gap_position = -1;
     hold = 0;
     reset_request = 0;
+    resets_seen = 0;
     accepted_beats = 0;
     active = 1;
   endfunction
@@ -89,7 +90,7 @@ module dtu_tb_stream_driver (
     real hold_end;
     resets_seen++;
     reset_request = 1;
-    hold_end = $realtime + real'(grace_cycles) * rx_period_ns;
+    hold_end = now_ns() + real'(grace_cycles) * rx_period_ns;
     if (!hold || hold_end > hold_until)
       hold_until = hold_end;
     hold = 1;
@@ -182,7 +183,7 @@ module dtu_tb_stream_driver (
       end
     end
 
-    if (hold && $realtime >= hold_until && current < 0) begin
+    if (hold && now_ns() >= hold_until && current < 0) begin
       hold = 0;
       replan();
     end

@@ -4,7 +4,7 @@ module pearlite_dtu_tb;
   localparam longint RX_FIRST_EDGE_PS = 500;
   localparam longint CORE_FIRST_EDGE_PS = 300;
   localparam int     EDGE_MARGIN_PS = 12;
-  localparam int     CORE_RESET_GRACE = 6;    // rx cycles in which beats may still be taken after a core reset
+  localparam int     CORE_RESET_GRACE = 4;    // rx cycles in which beats may still be taken after a core reset
   localparam int     QUIET_CYCLES = 200;
   localparam real    WATCHDOG_NS = 3000000.0;
 
@@ -169,12 +169,12 @@ module pearlite_dtu_tb;
   initial begin
     rx_clk = 1'b0;
     rx_cycle = 0;
-    #(real'(RX_FIRST_EDGE_PS) / 1000.0);
+    #(real'(RX_FIRST_EDGE_PS) * 1.0ps);
     forever begin
       rx_clk = 1'b1;
-      #(rx_period_ns / 2.0);
+      #(rx_period_ns / 2.0 * 1.0ns);
       rx_clk = 1'b0;
-      #(rx_period_ns / 2.0);
+      #(rx_period_ns / 2.0 * 1.0ns);
     end
   end
 
@@ -183,14 +183,14 @@ module pearlite_dtu_tb;
     real low_ns;
     core_clk = 1'b0;
     core_cycle = 0;
-    #(real'(CORE_FIRST_EDGE_PS) / 1000.0);
+    #(real'(CORE_FIRST_EDGE_PS) * 1.0ps);
     high_ns = real'(core_period_ps / 2) / 1000.0;
     low_ns = real'(core_period_ps - core_period_ps / 2) / 1000.0;
     forever begin
       core_clk = 1'b1;
-      #(high_ns);
+      #(high_ns * 1.0ns);
       core_clk = 1'b0;
-      #(low_ns);
+      #(low_ns * 1.0ns);
     end
   end
 
@@ -212,16 +212,16 @@ module pearlite_dtu_tb;
   task automatic step_clear_of_edges();
     longint now_ps;
     forever begin
-      now_ps = longint'($realtime * 1000.0 + 0.5);
-      if (!near_edge(now_ps, RX_FIRST_EDGE_PS, longint'(rx_period_ns * 1000.0 + 0.5))
+      now_ps = longint'($rtoi(now_ns() * 1000.0 + 0.5));
+      if (!near_edge(now_ps, RX_FIRST_EDGE_PS, longint'($rtoi(rx_period_ns * 1000.0 + 0.5)))
           && !near_edge(now_ps, CORE_FIRST_EDGE_PS, core_period_ps))
         break;
-      #0.007;
+      #7ps;
     end
   endtask
 
   task automatic random_phase(real period_ns);
-    #(real'(random_range(0, 999)) * period_ns / 1000.0);
+    #(real'(random_range(0, 999)) * period_ns * 1.0ps);
     step_clear_of_edges();
   endtask
 
@@ -231,11 +231,11 @@ module pearlite_dtu_tb;
   task automatic power_up_reset();
     resetting = 1;
     u_stream.stop();
-    if ($realtime > 0.2)
+    if (now_ns() > 0.2)
       random_phase(rx_period_ns);
     rx_rst_n = 1'b0;
     core_rst_n = 1'b0;
-    #(6.0 * rx_period_ns);
+    #(6.0 * rx_period_ns * 1.0ns);
     u_stream.start();
     random_phase(rx_period_ns);
     rx_rst_n = 1'b1;
@@ -256,13 +256,13 @@ module pearlite_dtu_tb;
     fork
       begin
         if (rx) begin
-          #(4.0 * rx_period_ns);
+          #(4.0 * rx_period_ns * 1.0ns);
           rx_rst_n = 1'b1;
         end
       end
       begin
         if (core) begin
-          #(4.0 * core_period_ns);
+          #(4.0 * core_period_ns * 1.0ns);
           core_rst_n = 1'b1;
         end
       end
@@ -270,18 +270,86 @@ module pearlite_dtu_tb;
     resetting = 0;
   endtask
 
-  // CASES
-  task automatic set_quiet_ports();
-    rx_stall = STALL_NONE;
-    aw_stall = STALL_NONE;
-    w_stall = STALL_NONE;
-    b_stall = STALL_NONE;
-    cpl_stall = STALL_NONE;
-    response_mode = RESPONSE_RANDOM;
-    response_latency = 1;
-    response_latency_max = 12;
-    rotate_error_kinds = 0;
-  endtask
+  // PASSES
+  // A run is a list of passes over cases. Every pass goes through one task, so that the
+  // large checking functions are compiled once.
+  typedef enum int {
+    MEASURE_NONE,
+    MEASURE_INGRESS,
+    MEASURE_WRITE,
+    MEASURE_UNALIGNED,
+    MEASURE_STALL_COVERAGE,
+    MEASURE_RESPONSE_ROWS
+  } measure_t;
+
+  typedef struct packed {
+    logic [3:0]  rx_stall;
+    logic [3:0]  aw_stall;
+    logic [3:0]  w_stall;
+    logic [3:0]  b_stall;
+    logic [3:0]  cpl_stall;
+    logic [3:0]  response_mode;
+    logic [15:0] latency;
+    logic [15:0] latency_max;
+    logic [15:0] batch;
+    logic        rotate_errors;
+    logic        compare;
+    logic        reset_rx;        // resets spread over the traffic
+    logic        reset_core;
+    logic [7:0]  reset_count;
+    logic        phase;           // one reset timed from the first beat of a packet
+    logic        phase_config;    // of the last configuration packet before it, not the data packet
+    logic [7:0]  phase_delay;
+    logic        second_rx;       // and a second one during the flush
+    logic        second_core;
+    logic [7:0]  second_delay;
+    logic [3:0]  measure;
+  } pass_t;
+
+  pass_t pass_list [$];
+  string pass_case [$];
+  string pass_label [$];
+  int    ingress_figure;
+  int    write_figure;
+  int    unaligned_figure;
+  bit    unaligned_measured;
+
+  function automatic pass_t quiet_pass();
+    pass_t pass;
+    pass = '0;
+    pass.rx_stall = 4'(STALL_NONE);
+    pass.aw_stall = 4'(STALL_NONE);
+    pass.w_stall = 4'(STALL_NONE);
+    pass.b_stall = 4'(STALL_NONE);
+    pass.cpl_stall = 4'(STALL_NONE);
+    pass.response_mode = 4'(RESPONSE_RANDOM);
+    pass.latency = 1;
+    pass.latency_max = 12;
+    pass.batch = 8;
+    pass.compare = 1;
+    pass.measure = 4'(MEASURE_NONE);
+    return pass;
+  endfunction
+
+  function automatic void add_pass(string name, string label, pass_t pass);
+    pass_list.push_back(pass);
+    pass_case.push_back(name);
+    pass_label.push_back(label);
+  endfunction
+
+  function automatic void apply_pass(pass_t pass);
+    rx_stall = stall_mode_t'(int'(pass.rx_stall));
+    aw_stall = stall_mode_t'(int'(pass.aw_stall));
+    w_stall = stall_mode_t'(int'(pass.w_stall));
+    b_stall = stall_mode_t'(int'(pass.b_stall));
+    cpl_stall = stall_mode_t'(int'(pass.cpl_stall));
+    response_mode = response_mode_t'(int'(pass.response_mode));
+    response_latency = int'(pass.latency);
+    response_latency_max = int'(pass.latency_max);
+    response_batch = int'(pass.batch);
+    rotate_error_kinds = pass.rotate_errors;
+    compare_bursts = pass.compare;
+  endfunction
 
   task automatic wait_for_end(string what);
     longint start;
@@ -303,201 +371,238 @@ module pearlite_dtu_tb;
     end
   endtask
 
-  task automatic run_pass(string name, string what);
-    int errors_before;
-    errors_before = errors;
-    load_case(name);
-    if (errors > errors_before) begin
-      report_error({what, ": the case could not be read"});
-      finish_run();
-    end
-    power_up_reset();
-    wait_for_end(what);
-    u_scoreboard.check_case();
-    $display("PASS RESULT %s: %0d beats sent, %0d AW, %0d W, %0d B, %0d completions, %0d errors so far",
-             what, u_stream.accepted_beats, aw_count, w_count, b_count, received_completions.size(), errors);
-  endtask
-
-  // Resets in mid-traffic, spread over the stream at random points.
-  task automatic run_with_resets(string name, string what, bit rx, bit core, int count);
-    longint target;
-    int errors_before;
-    errors_before = errors;
-    load_case(name);
-    if (errors > errors_before) begin
-      report_error({what, ": the case could not be read"});
-      finish_run();
-    end
-    power_up_reset();
-    for (int i = 0; i < count; i++) begin
-      target = longint'(stream_beats) * (i + 1) / (count + 1) + random_range(0, 8);
-      while (u_stream.accepted_beats < target && !u_stream.done())
-        @(posedge rx_clk);
-      if (u_stream.done())
-        break;
-      repeat (random_range(0, 20))
-        @(posedge core_clk);
-      random_phase(rx_period_ns);
-      pulse_resets(rx, core);
-    end
-    wait_for_end(what);
-    u_scoreboard.check_case();
-    $display("PASS RESULT %s: %0d resets, %0d beats sent, %0d AW, %0d W, %0d B, %0d completions, %0d errors so far",
-             what, u_stream.resets_seen, u_stream.accepted_beats, aw_count, w_count, b_count,
-             received_completions.size(), errors);
-  endtask
-
-  // A reset asserted a given number of rx cycles after the first beat of one data packet
-  // is taken, and optionally a second reset of the other domain during the flush.
-  task automatic run_reset_phase(string name, string what, bit rx, bit core, int delay,
-                                 bit second_rx, bit second_core, int second_delay);
-    int target;
-    int errors_before;
-    errors_before = errors;
-    load_case(name);
-    if (errors > errors_before) begin
-      report_error({what, ": the case could not be read"});
-      finish_run();
-    end
-    target = -1;
+  // The first data packet of the second half of the stream, or the configuration packet
+  // closest before it.
+  function automatic int phase_target(bit configuration);
+    int data;
+    data = int'(packets.size()) / 2;
     for (int p = int'(packets.size()) / 2; p < packets.size(); p++) begin
       if (packets[p].sop && packets[p].kind == KIND_DATA) begin
-        target = p;
+        data = p;
         break;
       end
     end
-    if (target < 0)
-      target = int'(packets.size()) / 2;
+    if (configuration) begin
+      for (int p = data - 1; p >= 0; p--) begin
+        if (packets[p].sop && packets[p].kind != KIND_DATA)
+          return p;
+      end
+    end
+    return data;
+  endfunction
+
+  task automatic run_one(string name, string what, pass_t pass);
+    int errors_before;
+    int target;
+    longint beat_target;
+    errors_before = errors;
+    apply_pass(pass);
+    load_case(name);
+    if (errors > errors_before) begin
+      report_error({what, ": the case could not be read"});
+      return;
+    end
     power_up_reset();
-    while (!u_stream.started[target] && !u_stream.done())
-      @(posedge rx_clk);
-    repeat (delay)
-      @(posedge rx_clk);
-    random_phase(rx_period_ns);
-    if (second_rx || second_core) begin
+
+    // RESETS IN TRAFFIC
+    if (pass.reset_rx || pass.reset_core) begin
+      for (int i = 0; i < int'(pass.reset_count); i++) begin
+        beat_target = longint'(stream_beats) * (i + 1) / (longint'(pass.reset_count) + 1) + random_range(0, 8);
+        while (u_stream.accepted_beats < beat_target && !u_stream.done())
+          @(posedge rx_clk);
+        if (u_stream.done())
+          break;
+        repeat (random_range(0, 20))
+          @(posedge core_clk);
+        random_phase(rx_period_ns);
+        pulse_resets(pass.reset_rx, pass.reset_core);
+      end
+    end
+
+    // RESET AT A GIVEN CYCLE OF A TRANSFER
+    if (pass.phase) begin
+      target = phase_target(pass.phase_config);
+      while (!u_stream.started[target] && !u_stream.done())
+        @(posedge rx_clk);
+      repeat (int'(pass.phase_delay))
+        @(posedge rx_clk);
+      random_phase(rx_period_ns);
       fork
-        pulse_resets(rx, core);
         begin
-          #(real'(second_delay) * rx_period_ns + 0.25);
-          pulse_resets(second_rx, second_core);
+          pulse_resets(pass.reset_rx, pass.reset_core);
+        end
+        begin
+          if (pass.second_rx || pass.second_core) begin
+            #((real'(pass.second_delay) * rx_period_ns + 0.25) * 1.0ns);
+            pulse_resets(pass.second_rx, pass.second_core);
+          end
         end
       join
-    end else begin
-      pulse_resets(rx, core);
     end
+
     wait_for_end(what);
     u_scoreboard.check_case();
+    $display("PASS RESULT %s: %0d resets, %0d beats taken, %0d AW, %0d W, %0d B, %0d completions, %0d errors so far",
+             what, u_stream.resets_seen, u_stream.accepted_beats, aw_count, w_count, b_count,
+             received_completions.size(), errors);
+
+    // MEASUREMENTS
+    case (measure_t'(int'(pass.measure)))
+      MEASURE_INGRESS: ingress_figure = u_scoreboard.steady_rate(accepted_beat_cycle);
+      MEASURE_WRITE: write_figure = u_scoreboard.steady_rate(w_beat_cycle);
+      MEASURE_UNALIGNED: begin
+        unaligned_figure = u_scoreboard.steady_ps_per_packet();
+        unaligned_measured = 1;
+      end
+      MEASURE_STALL_COVERAGE: begin
+        $display("STALL COVERAGE W beat positions 0-7: %0d %0d %0d %0d %0d %0d %0d %0d, AW %0d, completions %0d",
+                 u_host.w_stall_hits[0], u_host.w_stall_hits[1], u_host.w_stall_hits[2], u_host.w_stall_hits[3],
+                 u_host.w_stall_hits[4], u_host.w_stall_hits[5], u_host.w_stall_hits[6], u_host.w_stall_hits[7],
+                 u_host.aw_stall_hits, u_completion.stall_hits);
+        if (u_host.w_stall_hits[0] == 0 || u_host.w_stall_hits[1] == 0
+            || u_host.aw_stall_hits == 0 || u_completion.stall_hits == 0)
+          report_error("the one-cycle stalls missed a port or the first two W beat positions");
+      end
+      MEASURE_RESPONSE_ROWS: begin
+        if (u_response.longest_row < 2)
+          report_error("no back-to-back write responses were given");
+      end
+      default: ;
+    endcase
   endtask
 
   // RUNS
-  task automatic run_workload();
-    int ingress;
-    int write;
-    set_quiet_ports();
-    response_mode = RESPONSE_FIXED;
-    response_latency = 8;
-    run_pass("workload_ingress", "workload ingress");
-    ingress = u_scoreboard.steady_rate(accepted_beat_cycle);
-    run_pass("workload_write", "workload write");
-    write = u_scoreboard.steady_rate(w_beat_cycle);
-    $display("FIGURE ingress_beats_per_kcycle %0d", ingress);
-    $display("FIGURE write_beats_per_kcycle %0d", write);
-  endtask
-
-  task automatic run_stalls();
-    set_quiet_ports();
-    rx_stall = STALL_SINGLE;
-    aw_stall = STALL_SINGLE;
-    w_stall = STALL_SINGLE;
-    b_stall = STALL_SINGLE;
-    cpl_stall = STALL_SINGLE;
-    response_mode = RESPONSE_FIXED;
-    response_latency = 1;
-    run_pass("datatypes", "one-cycle stalls");
-    $display("STALL COVERAGE W beat positions 0-7: %0d %0d %0d %0d %0d %0d %0d %0d, AW %0d, completions %0d, longest response run %0d",
-             u_host.w_stall_hits[0], u_host.w_stall_hits[1], u_host.w_stall_hits[2], u_host.w_stall_hits[3],
-             u_host.w_stall_hits[4], u_host.w_stall_hits[5], u_host.w_stall_hits[6], u_host.w_stall_hits[7],
-             u_host.aw_stall_hits, u_completion.stall_hits, u_response.longest_row);
-    if (u_host.w_stall_hits[0] == 0 || u_host.aw_stall_hits == 0 || u_completion.stall_hits == 0)
-      report_error("the one-cycle stalls missed a port");
-    foreach (expected_bursts[i]) begin
-      if (expected_bursts[i].awlen >= 1 && u_host.w_stall_hits[1] == 0) begin
-        report_error("no one-cycle stall on the second beat of a burst");
-        break;
+  function automatic void plan_run();
+    pass_t pass;
+    case (test_name)
+      "workload": begin
+        pass = quiet_pass();
+        pass.response_mode = 4'(RESPONSE_FIXED);
+        pass.latency = 8;
+        pass.measure = 4'(MEASURE_INGRESS);
+        add_pass("workload_ingress", "workload ingress", pass);
+        pass.measure = 4'(MEASURE_WRITE);
+        add_pass("workload_write", "workload write", pass);
       end
-    end
-
-    rx_stall = STALL_RANDOM;
-    aw_stall = STALL_RANDOM;
-    w_stall = STALL_RANDOM;
-    b_stall = STALL_RANDOM;
-    cpl_stall = STALL_RANDOM;
-    response_mode = RESPONSE_RANDOM;
-    response_latency = 0;
-    response_latency_max = 20;
-    run_pass("datatypes", "random stalls");
-  endtask
-
-  task automatic run_resets(bit rx, bit core, string what);
-    set_quiet_ports();
-    compare_bursts = 0;
-    run_with_resets("resets", {what, " pass 1"}, rx, core, 3);
-    run_with_resets("resets", {what, " pass 2"}, rx, core, 3);
-  endtask
-
-  task automatic run_reset_phases();
-    set_quiet_ports();
-    compare_bursts = 0;
-    for (int delay = 0; delay < 16; delay++) begin
-      run_reset_phase("reset_phases", $sformatf("rx reset %0d cycles in", delay), 1, 0, delay, 0, 0, 0);
-      run_reset_phase("reset_phases", $sformatf("core reset %0d cycles in", delay), 0, 1, delay, 0, 0, 0);
-      run_reset_phase("reset_phases", $sformatf("both resets %0d cycles in", delay), 1, 1, delay, 0, 0, 0);
-    end
-    for (int delay = 0; delay < 16; delay++) begin
-      run_reset_phase("reset_phases", $sformatf("rx reset, core reset %0d cycles later", delay), 1, 0, 2, 0, 1, delay);
-      run_reset_phase("reset_phases", $sformatf("core reset, rx reset %0d cycles later", delay), 0, 1, 2, 1, 0, delay);
-    end
-    $display("PASS RESULT reset phases: %0d errors", errors);
-  endtask
-
-  task automatic run_responses();
-    set_quiet_ports();
-    response_mode = RESPONSE_FIXED;
-    response_latency = 1;
-    run_pass("responses", "responses after one cycle");
-    response_mode = RESPONSE_BATCH;
-    response_batch = 16;
-    run_pass("responses", "responses back to back");
-    if (u_response.longest_row < 2)
-      report_error("no back-to-back write responses were given");
-    response_mode = RESPONSE_RANDOM;
-    response_latency = 0;
-    response_latency_max = 30;
-    b_stall = STALL_RANDOM;
-    run_pass("responses", "responses at random");
-  endtask
-
-  task automatic run_unaligned_rate();
-    int ps_per_packet;
-    set_quiet_ports();
-    response_mode = RESPONSE_FIXED;
-    response_latency = 8;
-    run_pass("unaligned_rate", "unaligned rate");
-    ps_per_packet = u_scoreboard.steady_ps_per_packet();
-    $display("FIGURE unaligned_write_ps_per_packet %0d", ps_per_packet);
-    // 400 Gb/s line rate: a 256-byte packet every 5.12 ns
-    if (ps_per_packet == 0 || ps_per_packet > 5120)
-      report_error($sformatf("256-byte packets into an unaligned buffer take %0d ps each, over the 5120 ps of the line rate",
-                             ps_per_packet));
-  endtask
+      "stalls": begin
+        pass = quiet_pass();
+        pass.rx_stall = 4'(STALL_SINGLE);
+        pass.aw_stall = 4'(STALL_SINGLE);
+        pass.w_stall = 4'(STALL_SINGLE);
+        pass.b_stall = 4'(STALL_SINGLE);
+        pass.cpl_stall = 4'(STALL_SINGLE);
+        pass.response_mode = 4'(RESPONSE_FIXED);
+        pass.latency = 1;
+        pass.measure = 4'(MEASURE_STALL_COVERAGE);
+        add_pass("datatypes", "one-cycle stalls", pass);
+        pass.rx_stall = 4'(STALL_RANDOM);
+        pass.aw_stall = 4'(STALL_RANDOM);
+        pass.w_stall = 4'(STALL_RANDOM);
+        pass.b_stall = 4'(STALL_RANDOM);
+        pass.cpl_stall = 4'(STALL_RANDOM);
+        pass.response_mode = 4'(RESPONSE_RANDOM);
+        pass.latency = 0;
+        pass.latency_max = 20;
+        pass.measure = 4'(MEASURE_NONE);
+        add_pass("datatypes", "random stalls", pass);
+      end
+      "resets_rx", "resets_core", "resets_both": begin
+        pass = quiet_pass();
+        pass.compare = 0;
+        pass.reset_rx = test_name != "resets_core";
+        pass.reset_core = test_name != "resets_rx";
+        pass.reset_count = 3;
+        add_pass("resets", {test_name, " pass 1"}, pass);
+        pass.aw_stall = 4'(STALL_RANDOM);
+        pass.w_stall = 4'(STALL_RANDOM);
+        pass.b_stall = 4'(STALL_RANDOM);
+        pass.cpl_stall = 4'(STALL_RANDOM);
+        pass.rx_stall = 4'(STALL_RANDOM);
+        add_pass("resets", {test_name, " pass 2 with stalls"}, pass);
+      end
+      "reset_phases": begin
+        pass = quiet_pass();
+        pass.compare = 0;
+        pass.phase = 1;
+        for (int delay = 0; delay < 16; delay++) begin
+          pass.phase_delay = 8'(delay);
+          pass.reset_rx = 1;
+          pass.reset_core = 0;
+          add_pass("reset_phases", $sformatf("rx reset %0d cycles in", delay), pass);
+          pass.reset_rx = 0;
+          pass.reset_core = 1;
+          add_pass("reset_phases", $sformatf("core reset %0d cycles in", delay), pass);
+          pass.reset_rx = 1;
+          pass.reset_core = 1;
+          add_pass("reset_phases", $sformatf("both resets %0d cycles in", delay), pass);
+        end
+        for (int delay = 0; delay < 12; delay++) begin
+          pass.phase_config = 1;
+          pass.phase_delay = 8'(delay);
+          pass.reset_rx = 1;
+          pass.reset_core = 0;
+          add_pass("reset_phases", $sformatf("rx reset %0d cycles into a snapshot write", delay), pass);
+          pass.reset_rx = 0;
+          pass.reset_core = 1;
+          add_pass("reset_phases", $sformatf("core reset %0d cycles into a snapshot write", delay), pass);
+        end
+        pass.phase_config = 0;
+        pass.phase_delay = 2;
+        for (int delay = 0; delay < 16; delay++) begin
+          pass.second_delay = 8'(delay);
+          pass.reset_rx = 1;
+          pass.reset_core = 0;
+          pass.second_rx = 0;
+          pass.second_core = 1;
+          add_pass("reset_phases", $sformatf("rx reset, core reset %0d cycles later", delay), pass);
+          pass.reset_rx = 0;
+          pass.reset_core = 1;
+          pass.second_rx = 1;
+          pass.second_core = 0;
+          add_pass("reset_phases", $sformatf("core reset, rx reset %0d cycles later", delay), pass);
+        end
+      end
+      "responses": begin
+        pass = quiet_pass();
+        pass.response_mode = 4'(RESPONSE_FIXED);
+        pass.latency = 1;
+        add_pass("responses", "responses after one cycle", pass);
+        pass.response_mode = 4'(RESPONSE_BATCH);
+        pass.batch = 16;
+        pass.measure = 4'(MEASURE_RESPONSE_ROWS);
+        add_pass("responses", "responses back to back", pass);
+        pass.response_mode = 4'(RESPONSE_RANDOM);
+        pass.latency = 0;
+        pass.latency_max = 30;
+        pass.b_stall = 4'(STALL_RANDOM);
+        pass.measure = 4'(MEASURE_NONE);
+        add_pass("responses", "responses at random", pass);
+      end
+      "unaligned_rate": begin
+        pass = quiet_pass();
+        pass.response_mode = 4'(RESPONSE_FIXED);
+        pass.latency = 8;
+        pass.measure = 4'(MEASURE_UNALIGNED);
+        add_pass("unaligned_rate", "unaligned rate", pass);
+      end
+      "host_errors": begin
+        pass = quiet_pass();
+        pass.rotate_errors = 1;
+        add_pass("host_errors", "host errors", pass);
+      end
+      "ordering", "malformed", "datatypes": begin
+        add_pass(test_name, test_name, quiet_pass());
+      end
+      default: report_error({"unknown test ", test_name});
+    endcase
+  endfunction
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", core_cycle);
-    if (errors == 0) begin
+    if (errors == 0)
       $display("BENCH PASS");
-    end else begin
+    else
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
-    end
     $finish;
   endtask
 
@@ -508,52 +613,43 @@ module pearlite_dtu_tb;
     rx_rst_n = 1'b1;
     core_rst_n = 1'b1;
     resetting = 0;
+    ingress_figure = 0;
+    write_figure = 0;
+    unaligned_figure = 0;
+    unaligned_measured = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if ($value$plusargs("period_ns=%f", period))
       core_period_ns = period;
-    core_period_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    core_period_ps = longint'($rtoi(core_period_ns * 1000.0 + 0.5));
     core_period_ns = real'(core_period_ps) / 1000.0;
     seed_random(longint'(seed));
     $display("test %s, seed %0d, core_clk %0.3f ns, rx_clk %0.3f ns", test_name, seed, core_period_ns, rx_period_ns);
-    #0.1;
+    #100ps;
 
-    case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "resets_rx": run_resets(1, 0, "rx resets");
-      "resets_core": run_resets(0, 1, "core resets");
-      "resets_both": run_resets(1, 1, "rx and core resets");
-      "reset_phases": run_reset_phases();
-      "ordering": begin
-        set_quiet_ports();
-        run_pass("ordering", "ordering");
-      end
-      "malformed": begin
-        set_quiet_ports();
-        run_pass("malformed", "malformed");
-      end
-      "responses": run_responses();
-      "datatypes": begin
-        set_quiet_ports();
-        run_pass("datatypes", "datatypes");
-      end
-      "unaligned_rate": run_unaligned_rate();
-      "host_errors": begin
-        set_quiet_ports();
-        rotate_error_kinds = 1;
-        run_pass("host_errors", "host errors");
-      end
-      default: report_error({"unknown test ", test_name});
-    endcase
+    plan_run();
+    foreach (pass_list[i])
+      run_one(pass_case[i], pass_label[i], pass_list[i]);
+
+    if (test_name == "workload") begin
+      $display("FIGURE ingress_beats_per_kcycle %0d", ingress_figure);
+      $display("FIGURE write_beats_per_kcycle %0d", write_figure);
+    end
+    if (unaligned_measured) begin
+      $display("FIGURE unaligned_write_ps_per_packet %0d", unaligned_figure);
+      // 400 Gb/s line rate: a 256-byte packet every 5.12 ns
+      if (unaligned_figure == 0 || unaligned_figure > 5120)
+        report_error($sformatf("256-byte packets into an unaligned buffer take %0d ps each, over the 5120 ps of the line rate",
+                               unaligned_figure));
+    end
     finish_run();
   end
 
   // WATCHDOG
   initial begin
-    #(WATCHDOG_NS);
+    #(WATCHDOG_NS * 1.0ns);
     report_error("watchdog: the run did not end");
     finish_run();
   end

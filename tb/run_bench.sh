@@ -24,7 +24,8 @@ runs=(
 )
 
 # SOURCES
-rtl=(rtl/dtu_pkg.sv)
+rtl=()
+[ -e rtl/dtu_pkg.sv ] && rtl+=(rtl/dtu_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/dtu_pkg.sv ] || rtl+=("$file")
 done
@@ -39,7 +40,7 @@ done
 # BUILD
 mkdir -p "$build" "$logs"
 echo "building the bench"
-if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module pearlite_dtu_tb --Mdir "$build/obj" -o pearlite_dtu_tb \
     "${rtl[@]}" "${bench[@]}" > "$logs/build.log" 2>&1; then
   grep -E "%Error" "$logs/build.log" | head -20

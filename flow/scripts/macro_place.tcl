@@ -18,6 +18,13 @@ set core [ord::get_core_area]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+set block [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+
+# The highest row-aligned y at which a macro of this height stays inside the core.
+proc top_y {height core_y0 core_y1 row_height} {
+  return [expr {$core_y0 + floor(($core_y1 - $height - $core_y0) / $row_height) * $row_height}]
+}
 
 set snapshots [macros_of fakeram_256x128]
 set datatypes [macros_of fakeram7_64x256]
@@ -32,20 +39,22 @@ set snapshot_width 16.72
 set snapshot_height 84.0
 set datatype_width 33.25
 set datatype_height 46.8
-set row_width [expr {4 * $snapshot_width + 2 * $datatype_width}]
+# A pair stands a few sites apart, since each macro snaps to the placement grid on its own.
+set pair_gap 0.27
+set row_width [expr {4 * $snapshot_width + 2 * $datatype_width + 3 * $pair_gap}]
 set channel [expr {($core_width - $row_width) / 4.0}]
 
 set x [expr {$core_x0 + $channel}]
-set snapshot_y [expr {$core_y1 - $snapshot_height}]
+set snapshot_y [top_y $snapshot_height $core_y0 $core_y1 $row_height]
 foreach {west east} $snapshots {
   place_at $west $x $snapshot_y R0
-  place_at $east [expr {$x + $snapshot_width}] $snapshot_y MY
-  set x [expr {$x + 2 * $snapshot_width + $channel}]
+  place_at $east [expr {$x + $snapshot_width + $pair_gap}] $snapshot_y MY
+  set x [expr {$x + 2 * $snapshot_width + $pair_gap + $channel}]
 }
-set datatype_y [expr {$core_y1 - $datatype_height}]
+set datatype_y [top_y $datatype_height $core_y0 $core_y1 $row_height]
 lassign $datatypes west east
 place_at $west $x $datatype_y R0
-place_at $east [expr {$x + $datatype_width}] $datatype_y MY
+place_at $east [expr {$x + $datatype_width + $pair_gap}] $datatype_y MY
 
 # PAYLOAD BUFFER
 # Two columns of four a fifth of the width in from the west edge, back to back: the west column's pins
@@ -61,7 +70,7 @@ set row 0
 foreach {west east} $payload {
   set y [expr {$payload_y + $row * ($payload_height + $payload_gap)}]
   place_at $west $payload_x $y R0
-  place_at $east [expr {$payload_x + $payload_width}] $y MY
+  place_at $east [expr {$payload_x + $payload_width + $pair_gap}] $y MY
   incr row
 }
 

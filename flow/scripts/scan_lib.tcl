@@ -165,19 +165,21 @@ proc scan::stitch {by_location} {
     set count [llength $chains]
     set length [expr {([llength $ordered] + $count - 1) / $count}]
     puts "scan: $port has [llength $ordered] flops in $count chains of at most $length"
+    set first 0
     foreach chain $chains {
-      set members [lrange $ordered [expr {$chain - [lindex $chains 0]} * $length] [expr {($chain - [lindex $chains 0] + 1) * $length - 1}]]
-      scan::connect_chain $chain $members
+      scan::connect_chain $chain [lrange $ordered $first [expr {$first + $length - 1}]]
+      incr first $length
     }
   }
 }
 
 proc scan::connect_chain {chain members} {
   set block [ord::get_db_block]
-  set previous [$block findNet "scan_in\[$chain\]"]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$input getNet]
   if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $previous
   }
   foreach inst $members {
     set si [$inst findITerm SI]

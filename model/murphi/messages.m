@@ -1,11 +1,3 @@
--- Message-level model of the context protocol: posts, data packets, write responses, completions and the flush.
-
--- Each rule is one step of one party. The transport sends posts, snapshot writes, datatype writes and data
--- packets into the ingress path in stream order; dispatch applies them in that order; accepted packets are
--- written and answered in issue order; the tracker counts and completes; the host takes completions. A
--- packet is one length unit. Ghost fields (instance numbers, datatype contents, host memory) exist only
--- for the checks.
-
 const
   MSGS:     2;    -- message IDs
   PKTS:     2;    -- data packets of a message instance
@@ -318,6 +310,8 @@ begin
 end;
 
 -- START
+-- Each rule is one step of one party. A packet is one length unit; ghost fields (instance numbers,
+-- datatype contents, host memory) serve the checks only.
 
 startstate
 begin

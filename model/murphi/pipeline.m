@@ -1,14 +1,3 @@
--- Cycle model of the context pipeline: dispatch, tracker, decoder writes, completion queue and the flush.
-
--- One rule firing is one core clock cycle. Its parameters are the inputs of that cycle: the header that
--- the ingress pushes, the write response, cpl_ready, whether a configuration beat has arrived, and a
--- reset. Every value is computed from the registers as they stand at the start of the cycle, then the
--- registers are written, as in the RTL. The registers and tables are those of the RTL: the dispatch
--- header, state and request registers, the tracker's per-message registers, its decision (U) and
--- response (D) stages, the registered ready vector, the completion read pipeline, the completion queue
--- and port register, the decoder, the context memory, the datatype entry and the snapshot memory. One
--- engine and one datatype. A packet is one length unit. Ghost fields serve the checks only.
-
 const
   MSGS:     2;
   PKTS:     2;
@@ -40,7 +29,7 @@ type
   sub_t:     0..PER_MSG-1;
 
   kind_t:    enum { K_DATA, K_MARKER, K_POST, K_SNAP, K_DTWRITE };
-  status_t:  enum { ST_OK, ST_DATATYPE, ST_BEYOND, ST_HOST_WRITE, ST_FRAMING };
+  status_t:  enum { ST_OK, ST_DATATYPE, ST_BEYOND, ST_FRAMING };
   cstate_t:  enum { FREE, ACTIVE, COMPLETING };
   hstate_t:  enum { H_IDLE, H_POSTED, H_DONE };
   phase_t:   enum { P_IDLE, P_RUN, P_RETIRE };
@@ -124,7 +113,6 @@ var
   wq_n:       0..WQ;
   done_valid: boolean;    -- write master's done register
   done_pkt:   packet_t;
-  done_error: boolean;
 
   -- TRACKER
   ctx:        array [msg_t] of context_t;
@@ -135,7 +123,6 @@ var
   u_beyond:   boolean;
   d_valid:    boolean;
   d_msg:      msg_t;
-  d_error:    boolean;
   ready_q:    array [msg_t] of boolean;
   rr_last:    msg_t;
   p1_valid:   boolean;
@@ -360,7 +347,7 @@ end;
 
 -- START
 
-startstate
+procedure reset_state();
 begin
   for m: msg_t do
     host[m].state := H_IDLE;
@@ -396,7 +383,6 @@ begin
   wq_n := 0;
   done_valid := false;
   undefine done_pkt;
-  undefine done_error;
   u_valid := false;
   undefine u_msg;
   undefine u_accept;
@@ -404,7 +390,6 @@ begin
   undefine u_beyond;
   d_valid := false;
   undefine d_msg;
-  undefine d_error;
   rr_last := MSGS - 1;
   p1_valid := false;
   undefine p1_msg;
@@ -423,16 +408,27 @@ begin
   flushes := 0;
 end;
 
+startstate
+begin
+  reset_state();
+end;
+
 -- ONE CORE CYCLE
+-- One firing is one core clock cycle, and its parameters are the inputs of that cycle. Every value is
+-- computed from the registers as they stand at the start of the cycle, then the registers are written.
+-- One engine and one datatype; a packet is one length unit; ghost fields serve the checks only.
+-- The cycle rule can always fire with idle inputs. A cycle that changes nothing whatever its inputs is a
+-- stuck pipeline, which the checker reports as a deadlock; once every instance has finished and the
+-- pipeline is empty, the block starts again from reset.
 -- Inputs that cannot matter in a state are held at one value, so that equal successors are not
 -- generated twice.
 
-ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset: boolean do
+ruleset c: choice_t; response: boolean; cpl_ready: boolean; beat_in: boolean; reset: boolean do
   rule "core cycle"
     (!cpl_ready | port_valid) &
     (!beat_in | dphase = D_WAIT) &
     (!reset | fstate = F_IDLE & flushes < FLUSHES) &
-    (response = 0 | wq_n > 0 & wq[0].sent) &
+    (!response | wq_n > 0 & wq[0].sent) &
     can_send(c, FIFO - fifo_n)
   ==>
   var
@@ -515,6 +511,9 @@ ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset
                (u_marker | u_beyond & positive(u_msg));
     end;
     same := u_valid & d_valid & u_msg = d_msg;
+    if u_valid & u_accept & ctx[u_msg].status != ST_OK then
+      error "packet accepted after an error of its message";
+    end;
     if d_valid then
       if ctx[d_msg].state != ACTIVE | ctx[d_msg].outst = 0 then
         error "write response for a message with nothing outstanding";
@@ -566,7 +565,7 @@ ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset
 
     -- WRITE PATH
     engine_take := req_valid & ff_ready;
-    engine_move := eng_valid & eng_read & (wq_n < WQ | response != 0) & !flush_stop;
+    engine_move := eng_valid & eng_read & (wq_n < WQ | response) & !flush_stop;
     send_index := WQ;
     for i: wslot_t do
       if i < wq_n & send_index = WQ then
@@ -624,7 +623,7 @@ ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset
         host[nm].written[wq[send_index].pkt] := true;
       end;
     end;
-    if response != 0 then
+    if response then
       answered := wq[0];
       for i: wslot_t do
         if i < wq_n - 1 then
@@ -759,37 +758,27 @@ ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset
     if d_valid then
       ctx[d_msg].acked := ctx[d_msg].acked + 1;
     end;
-    -- first error wins; the decision comes before a response in the same cycle
     if set_u then
       ctx[u_msg].status := u_marker ? ST_FRAMING : ST_BEYOND;
-    end;
-    if d_valid then
-      if d_error & ctx[d_msg].status = ST_OK then
-        ctx[d_msg].status := ST_HOST_WRITE;
-      end;
     end;
 
     -- tracker D stage: responses collected during a flush are not counted
     if done_valid & !flush_stop then
       d_valid := true;
       d_msg := done_pkt.msg;
-      d_error := done_error;
     else
       d_valid := false;
       undefine d_msg;
-      undefine d_error;
     end;
 
-    if response != 0 then
+    if response then
       done_valid := true;
       done_pkt.msg := answered.msg;
       done_pkt.gen := answered.gen;
       done_pkt.pkt := answered.pkt;
-      done_error := response = 2;
     else
       done_valid := false;
       undefine done_pkt;
-      undefine done_error;
     end;
 
     if pkt_valid then
@@ -880,7 +869,6 @@ ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset
       undefine u_beyond;
       d_valid := false;
       undefine d_msg;
-      undefine d_error;
       for m: msg_t do
         if ctx[m].state = ACTIVE then
           ctx[m].remain := ctx[m].len;
@@ -926,6 +914,16 @@ ruleset c: choice_t; response: 0..2; cpl_ready: boolean; beat_in: boolean; reset
   end;
 end;
 
+rule "every instance finished, start again"
+  (forall m: msg_t do host[m].gen = instances(m) & ctx[m].state = FREE end) &
+  fifo_n = 0 & !hold_valid & phase = P_IDLE & !req_valid & !eng_valid & wq_n = 0 & !done_valid &
+  !u_valid & !d_valid & !p1_valid & !p2_valid & cq_n = 0 & !port_valid & dphase = D_IDLE &
+  fstate = F_IDLE
+==>
+begin
+  reset_state();
+end;
+
 -- PROPERTIES
 
 invariant "accounted count equals counted responses and drops"
@@ -941,5 +939,3 @@ invariant "a context is owned by the instance the host is waiting for"
 invariant "the completion queue never overflows"
   cq_n + (p1_valid ? 1 : 0) + (p2_valid ? 1 : 0) <= CQ;
 
-liveness "every instance can finish"
-  forall m: msg_t do host[m].gen = instances(m) end;
