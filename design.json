@@ -51,14 +51,36 @@
   ],
   "bench": {
     "top": "pearlite_dtu_tb",
-    "files": [],
+    "files": [
+      "tb/dtu_tb_pkg.sv",
+      "tb/dtu_tb_axi_slave.sv",
+      "tb/dtu_tb_completion_sink.sv",
+      "tb/dtu_tb_protocol_checker.sv",
+      "tb/dtu_tb_response_model.sv",
+      "tb/dtu_tb_scoreboard.sv",
+      "tb/dtu_tb_stream_driver.sv",
+      "tb/pearlite_dtu_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=resets_rx +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets_core +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=resets_both +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_phases +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=ordering +seed=5",
+      "+test=malformed +seed=6",
+      "+test=responses +seed=7",
+      "+test=datatypes +seed=8",
+      "+test=unaligned_rate +seed=9",
+      "+test=host_errors +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dtu_model.py",

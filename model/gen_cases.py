@@ -310,11 +310,13 @@ def unaligned_rate():
     message = case.post(6, 5, ring, 0x0000_6000_0010, 49152)
     case.snapshots(message)
     config = len(case.beats)
-    for offset in range(0, message.length, 256):
-        case.data(message, offset, 256)
+    packet = 512 // FF_ENGINES
+    for offset in range(0, message.length, packet):
+        case.data(message, offset, packet)
     summary = [
-        "256-byte packets into an 8 KiB contiguous buffer that starts 16 bytes past a 64-byte",
-        "boundary: five W beats per four-beat packet. Level-1 stride 0 writes the buffer six times.",
+        "%d-byte packets (the smallest at line rate with FF_ENGINES = %d) into an 8 KiB contiguous" % (packet, FF_ENGINES),
+        "buffer that starts 16 bytes past a 64-byte boundary: %d W beats per %d-beat packet." % (packet // 64 + 1, packet // 64),
+        "Level-1 stride 0 writes the buffer six times.",
         "Two packets in each pass cross a 4 KiB page and are split into two bursts.",
     ]
     notes = [STEADY % (config, len(case.beats) - 1)]

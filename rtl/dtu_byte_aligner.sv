@@ -639,7 +639,7 @@ module dtu_byte_aligner
   logic                                    retire_pop;
   logic                                    head_skip;
   logic [BEAT_PTR_W-1:0]                   head_free_end;
-  logic                                    head_written;      // a cycle late, cleared by a pop
+  logic                                    head_written;      // a cycle late, for the head of the last cycle
   logic                                    head_partial;
   logic [3:0]                              packets_done;
 
@@ -672,7 +672,8 @@ module dtu_byte_aligner
       retire_read_index <= retire_read_index + 2'(retire_pop);
       retire_count <= retire_count_next;
       retire_ready <= !flush_stop && retire_count_next != 3'(RETIRE_DEPTH);
-      head_written <= !retire_pop && BEAT_PTR_W'(head_free_end - free_ptr) <= written_count;
+      head_written <= retire_count != 3'd0 && !retire_pop
+                      && BEAT_PTR_W'(head_free_end - free_ptr) <= written_count;
       packets_done <= packets_done + 4'(select_advance && select_packet_last)
                       - 4'(retire_pop && !head_skip);
     end

@@ -111,7 +111,6 @@ module dtu_completion_tracker
   logic [PLEN_W-1:0]     u_length;
   logic                  d_valid;
   logic [MSGS-1:0]       d_hit;
-  logic [MSG_W-1:0]      d_msg;
   logic [PLEN_W-1:0]     d_length;
   logic                  d_error;
   logic [PLEN_W:0]       both_length;          // u_length + d_length
@@ -160,7 +159,6 @@ module dtu_completion_tracker
     u_marker <= pkt_marker;
     u_beyond <= beyond;
     u_length <= pkt_length;
-    d_msg <= done_msg;
     d_length <= done_length;
     d_error <= done_error;
     both_length <= pkt_length + done_length;

@@ -66,7 +66,8 @@ module dtu_config_decoder
     REQUEST    = 3'd3,   // wait until the beat is written, then read it
     DATA       = 3'd4,
     CHECK      = 3'd5,
-    WRITE      = 3'd6
+    SUM        = 3'd6,   // datatype: the second increment
+    WRITE      = 3'd7
   } phase_t;
 
   phase_t                phase;
@@ -139,6 +140,9 @@ module dtu_config_decoder
           phase <= CHECK;
         end
         CHECK: begin
+          phase <= (kind == PKT_DATATYPE) ? SUM : WRITE;
+        end
+        SUM: begin
           phase <= WRITE;
         end
         WRITE: begin
@@ -217,7 +221,6 @@ module dtu_config_decoder
                 && (payload[DT_C2_LO +: CNT_W] != '0)
                 && (payload[DT_C3_LO +: CNT_W] != '0);
       increment2 <= stride1 + jump1;
-      increment3 <= stride1 + jump1 + jump2;
       if (!datatype_valid[valid_index]) begin
         status <= ST_DATATYPE;
       end else if (length_bad) begin
@@ -225,6 +228,13 @@ module dtu_config_decoder
       end else begin
         status <= ST_OK;
       end
+    end
+  end
+
+  // One 48-bit add a cycle: inc3 = inc2 + j2.
+  always_ff @(posedge core_clk) begin
+    if (phase == SUM) begin
+      increment3 <= increment2 + jump2;
     end
   end
 

@@ -79,7 +79,9 @@ module dtu_write_master
   logic                  length_full;
   logic                  awvalid_q;
 
-  // the port register may load in every cycle in which it is empty or its request is taken
+  // The port registers load in every cycle in which they are empty or their request is taken, so
+  // host_awready and host_wready reach them through their clock gate enables. Requests and beats
+  // that arrive during a flush are taken and dropped.
   assign aw_take = !awvalid_q || host_awready;
   assign aw_accept = aw_valid && aw_ready && !flush_stop;
   assign aw_source_valid = aw_skid_valid || aw_accept;
@@ -211,7 +213,7 @@ module dtu_write_master
   assign w_load = w_take && w_source_valid;
   assign length_pop = w_load && !burst_open;
   assign w_skid_load = beat_accept && !(w_load && !w_skid_valid);
-  assign wlast_next = burst_open ? beats_left == 6'd1 : length_head == 6'd0;
+  assign wlast_next = burst_open ? beats_left == 6'd1 : length_count != 4'd0 && length_head == 6'd0;
 
   always_comb begin
     w_skid_valid_next = w_skid_valid;
@@ -293,6 +295,9 @@ module dtu_write_master
   logic                           burst_pop;
 
   assign burst_push = beat_accept && beat_last;
+  assign burst_count_next = burst_count + OUTSTANDING_W'(burst_push) - OUTSTANDING_W'(burst_pop);
+  assign outstanding_full = burst_count_next == OUTSTANDING_W'(OUTSTANDING_DEPTH);
+
   // one-hot read select, which maps to AND-OR cells rather than a tree of multiplexers
   always_comb begin
     burst_head = '0;
@@ -300,8 +305,6 @@ module dtu_write_master
       burst_head = burst_head | (burst_entry[i] & {$bits(burst_t){burst_read_index == 6'(i)}});
     end
   end
-  assign burst_count_next = burst_count + OUTSTANDING_W'(burst_push) - OUTSTANDING_W'(burst_pop);
-  assign outstanding_full = burst_count_next == OUTSTANDING_W'(OUTSTANDING_DEPTH);
 
   always_ff @(posedge core_clk) begin
     if (burst_push) begin
@@ -379,13 +382,25 @@ module dtu_write_master
 
   // FLUSH
   // Every burst whose address reached the port is finished and answered before the drain is reported.
+  logic                     issued_answer;
+  logic [OUTSTANDING_W-1:0] issued_count_next;
+
+  assign issued_answer = response_take && issued_count != '0;
+
+  always_comb begin
+    case ({aw_commit, issued_answer})
+      2'b10: issued_count_next = issued_count + 1'b1;
+      2'b01: issued_count_next = issued_count - 1'b1;
+      default: issued_count_next = issued_count;
+    endcase
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       issued_count <= '0;
       drained <= 1'b0;
     end else begin
-      issued_count <= issued_count + OUTSTANDING_W'(aw_commit)
-                      - OUTSTANDING_W'(response_take && issued_count != '0);
+      issued_count <= issued_count_next;
       drained <= flush_stop && issued_count == '0;
     end
   end

@@ -179,12 +179,13 @@ module pearlite_dtu
   );
 
   // DISPATCH
-  logic                pkt_valid;
-  logic [MSG_W-1:0]    pkt_msg;
-  logic [OFFSET_W-1:0] pkt_offset;
-  logic [PLEN_W-1:0]   pkt_length;
-  logic                pkt_marker;
-  logic                pkt_accept;
+  logic                   pkt_valid;
+  logic [(1<<MSG_W)-1:0]  pkt_select;
+  logic [LEN_W-1:0]       pkt_end;
+  logic [PLEN_W-1:0]      pkt_length;
+  logic                   pkt_marker;
+  logic                   pkt_accept;
+  logic [DT_W-1:0]        pkt_datatype;
   logic                ff_req_valid;
   ff_request_t         ff_req;
   logic                ff_req_ready;
@@ -207,11 +208,12 @@ module pearlite_dtu
     .head             (head),
     .pop              (head_pop),
     .pkt_valid        (pkt_valid),
-    .pkt_msg          (pkt_msg),
-    .pkt_offset       (pkt_offset),
+    .pkt_select       (pkt_select),
+    .pkt_end          (pkt_end),
     .pkt_length       (pkt_length),
     .pkt_marker       (pkt_marker),
     .pkt_accept       (pkt_accept),
+    .pkt_datatype     (pkt_datatype),
     .ff_req_valid     (ff_req_valid),
     .ff_req           (ff_req),
     .ff_req_ready     (ff_req_ready),
@@ -251,6 +253,7 @@ module pearlite_dtu
   logic                      snap_error_valid;
   logic [MSG_W-1:0]          snap_error_msg;
   logic [MSG_W-1:0]          query_msg;
+  logic                      query_free;
   logic                      query_active_ok;
   logic [DT_W-1:0]           query_datatype;
   logic [DT_W-1:0]           dt_query;
@@ -289,6 +292,7 @@ module pearlite_dtu
     .snap_error_valid (snap_error_valid),
     .snap_error_msg   (snap_error_msg),
     .query_msg        (query_msg),
+    .query_free       (query_free),
     .query_active_ok  (query_active_ok),
     .query_datatype   (query_datatype),
     .dt_query         (dt_query),
@@ -418,7 +422,7 @@ module pearlite_dtu
     .core_wptr          (core_wptr),
     .free_ptr           (free_ptr),
     .cfg_req            (cfg_pay_req),
-    .cfg_ptr            (cfg_pay_ptr),
+    .cfg_ptr            (cfg_pay_ptr[BEAT_IDX_W-1:0]),
     .cfg_grant          (cfg_pay_grant),
     .cfg_data           (cfg_pay_data),
     .aw_valid           (aw_valid),
@@ -436,9 +440,7 @@ module pearlite_dtu
   );
 
   // WRITE MASTER
-  logic              host_awvalid_q;
-  logic              host_wvalid_q;
-  logic              host_bready_q;
+  logic              tracker_drained;
   logic              done_valid;
   logic [MSG_W-1:0]  done_msg;
   logic [PLEN_W-1:0] done_length;
@@ -469,17 +471,17 @@ module pearlite_dtu
     .host_awlen         (host_awlen),
     .host_awsize        (host_awsize),
     .host_awburst       (host_awburst),
-    .host_awvalid       (host_awvalid_q),
+    .host_awvalid       (host_awvalid),
     .host_awready       (host_awready),
     .host_wdata         (host_wdata),
     .host_wstrb         (host_wstrb),
     .host_wlast         (host_wlast),
-    .host_wvalid        (host_wvalid_q),
+    .host_wvalid        (host_wvalid),
     .host_wready        (host_wready),
     .host_bid           (host_bid),
     .host_bresp         (host_bresp),
     .host_bvalid        (host_bvalid),
-    .host_bready        (host_bready_q),
+    .host_bready        (host_bready),
     .done_valid         (done_valid),
     .done_msg           (done_msg),
     .done_length        (done_length),
@@ -487,12 +489,8 @@ module pearlite_dtu
     .drained            (write_drained)
   );
 
-  assign host_awvalid = host_awvalid_q & core_arst_n;
-  assign host_wvalid  = host_wvalid_q & core_arst_n;
-  assign host_bready  = host_bready_q & core_arst_n;
-
-  // The write master alone finishes issued bursts; everything else just stops.
-  assign core_drained = write_drained;
+  // The write master finishes issued bursts and the tracker settles its counts; everything else just stops.
+  assign core_drained = write_drained & tracker_drained;
 
   // COMPLETION TRACKER AND CONTEXTS
   logic              ctx_re;
@@ -513,13 +511,15 @@ module pearlite_dtu
   dtu_completion_tracker u_tracker (
     .core_clk         (core_clk),
     .core_srst_n      (core_srst_n),
+    .flush_stop       (core_flush_stop),
     .flush_clear      (core_flush_clear),
     .pkt_valid        (pkt_valid),
-    .pkt_msg          (pkt_msg),
-    .pkt_offset       (pkt_offset),
+    .pkt_select       (pkt_select),
+    .pkt_end          (pkt_end),
     .pkt_length       (pkt_length),
     .pkt_marker       (pkt_marker),
     .pkt_accept       (pkt_accept),
+    .pkt_datatype     (pkt_datatype),
     .post_valid       (post_valid),
     .post_msg         (post_msg),
     .post_datatype    (post_datatype),
@@ -528,6 +528,7 @@ module pearlite_dtu
     .snap_error_valid (snap_error_valid),
     .snap_error_msg   (snap_error_msg),
     .query_msg        (query_msg),
+    .query_free       (query_free),
     .query_active_ok  (query_active_ok),
     .query_datatype   (query_datatype),
     .dt_query         (dt_query),
@@ -541,7 +542,8 @@ module pearlite_dtu
     .ctx_rdata        (ctx_rdata),
     .cpl_data         (cpl_data),
     .cpl_valid        (cpl_valid_q),
-    .cpl_ready        (cpl_ready)
+    .cpl_ready        (cpl_ready),
+    .drained          (tracker_drained)
   );
 
   assign cpl_valid = cpl_valid_q & core_arst_n;

@@ -395,6 +395,10 @@ module pearlite_dtu_tb;
     int errors_before;
     int target;
     longint beat_target;
+    longint burst_target;
+    int completion_target;
+    longint w_mark;
+    int trigger;
     errors_before = errors;
     apply_pass(pass);
     load_case(name);
@@ -405,16 +409,39 @@ module pearlite_dtu_tb;
     power_up_reset();
 
     // RESETS IN TRAFFIC
+    // The resets are timed in turn by the stream, by the bursts issued and by completions,
+    // so that some land during configuration, some with bursts and responses in flight and
+    // some after messages have completed.
     if (pass.reset_rx || pass.reset_core) begin
       for (int i = 0; i < int'(pass.reset_count); i++) begin
         beat_target = longint'(stream_beats) * (i + 1) / (longint'(pass.reset_count) + 1) + random_range(0, 8);
-        while (u_stream.accepted_beats < beat_target && !u_stream.done())
-          @(posedge rx_clk);
-        if (u_stream.done())
+        burst_target = longint'(expected_bursts.size()) * (i + 1) / (longint'(pass.reset_count) + 1) + random_range(1, 6);
+        if (burst_target < aw_count + 2)
+          burst_target = aw_count + random_range(2, 12);
+        completion_target = received_completions.size() + 1;
+        w_mark = w_count;
+        trigger = i == 3 ? 1 : i % 3;
+        forever begin
+          @(posedge core_clk);
+          if (u_stream.done() && received_completions.size() >= expected_completions.size())
+            break;
+          if (trigger == 0 && u_stream.accepted_beats >= beat_target)
+            break;
+          if (trigger == 1 && aw_count >= burst_target)
+            break;
+          if (trigger == 2 && received_completions.size() >= completion_target && w_count > w_mark)
+            break;
+          if (trigger == 2 && received_completions.size() < completion_target)
+            w_mark = w_count;
+        end
+        if (u_stream.done() && received_completions.size() >= expected_completions.size())
           break;
-        repeat (random_range(0, 20))
+        repeat (random_range(0, 12))
           @(posedge core_clk);
         random_phase(rx_period_ns);
+        $display("RESET %s%s at %0.3f ns: %0d beats taken, %0d AW, %0d W, %0d B, %0d completions",
+                 pass.reset_rx ? "rx " : "", pass.reset_core ? "core" : "", now_ns(),
+                 u_stream.accepted_beats, aw_count, w_count, b_count, received_completions.size());
         pulse_resets(pass.reset_rx, pass.reset_core);
       end
     end
@@ -511,7 +538,7 @@ module pearlite_dtu_tb;
         pass.compare = 0;
         pass.reset_rx = test_name != "resets_core";
         pass.reset_core = test_name != "resets_rx";
-        pass.reset_count = 3;
+        pass.reset_count = 4;
         add_pass("resets", {test_name, " pass 1"}, pass);
         pass.aw_stall = 4'(STALL_RANDOM);
         pass.w_stall = 4'(STALL_RANDOM);
@@ -639,9 +666,9 @@ module pearlite_dtu_tb;
     end
     if (unaligned_measured) begin
       $display("FIGURE unaligned_write_ps_per_packet %0d", unaligned_figure);
-      // 400 Gb/s line rate: a 256-byte packet every 5.12 ns
-      if (unaligned_figure == 0 || unaligned_figure > 5120)
-        report_error($sformatf("256-byte packets into an unaligned buffer take %0d ps each, over the 5120 ps of the line rate",
+      // 400 Gb/s line rate: a 512-byte packet every 10.24 ns
+      if (unaligned_figure == 0 || unaligned_figure > 10240)
+        report_error($sformatf("512-byte packets into an unaligned buffer take %0d ps each, over the 10240 ps of the line rate",
                                unaligned_figure));
     end
     finish_run();

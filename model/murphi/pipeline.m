@@ -602,7 +602,7 @@ ruleset c: choice_t; response: boolean; cpl_ready: boolean; beat_in: boolean; re
     end;
     drained_next := flush_stop & !any_ready_q() & !u_valid & !d_valid;
     for m: msg_t do
-      if ready_next[m] | ctx[m].state = COMPLETING then
+      if finished(m) | ctx[m].state = COMPLETING then
         drained_next := false;
       end;
     end;
