@@ -12,8 +12,9 @@ same stream.
 
 The block is one flat level, ``pearlite_dtu``, in ASAP7 at 1.06 GHz. It runs on two asynchronous clocks,
 ``rx_clk`` (1.000 ns) from the transport layer and ``core_clk`` (0.943 ns). It holds 17 SRAM macros and
-about 51,000 placed cells. The parameter ``FF_ENGINES`` (1 to 3, planned 2) sets the number of
-fast-forward engines. We fix it after trial synthesis to come nearest the planned size.
+about 73,000 cells after synthesis, about 75,000 to 80,000 once placed (estimate). The parameter
+``FF_ENGINES`` (1 to 3) sets the number of fast-forward engines. It is 1, the default in the RTL,
+because one engine comes nearest the planned size (see Cell count under Floorplan).
 
 Bit layouts of every port and packet field, the outcome of every request and the ordering rules are
 given in *Pearlite-DTU interface*. Figures marked "estimate" below rest on a cell-count estimate, on the
@@ -262,41 +263,47 @@ message's datatype, and carries the remainder ``r = d mod 16384`` up the loop ne
 The block address moves by ``A' = A + q0*s1 + q1*j1 + q2*j2`` (modulo 2^48). This follows from the
 address formula, since ``i1' - i1 = q0 - c1*q1``, ``i2' - i2 = q1 - c2*q2`` and ``i3' - i3 = q2``.
 
-Because ``r < 2^14`` and a well-formed snapshot has ``b < blen``, ``q0`` is at most ``2^14 - 1``, and
-each later quotient is at most the one before it (``i1 < c1`` gives ``q1 <= q0``, and likewise for
-``q2``). Every quotient therefore fits in 14 bits, and a radix-4 divider that retires two quotient bits a
-cycle needs 8 steps a level, with two bits to spare. The bound holds only for well-formed entries, which
-is why the decoder checks every datatype and snapshot when it writes them. Each product is formed
-alongside its division, two quotient bits a step, by accumulating ``4*acc + digit*s`` with the multiples
-``0``, ``s``, ``2s`` and ``3s`` of a 48-bit operand.
+Because ``r < 2^14`` and a well-formed snapshot has ``b < blen``, ``q0`` is at most ``r``, and each
+later quotient is at most the one before it (``i1 < c1`` gives ``q1 <= q0``, and likewise for ``q2``).
+Every quotient is therefore below 2^14, and a radix-4 divider that retires two quotient bits a cycle needs
+7 steps a level. A level takes 8 cycles, the first to load its operands and the other seven to step. The
+bound holds only for well-formed entries, which is why the decoder checks every datatype and snapshot when
+it writes them. Each product is formed alongside its division, two quotient bits a step, by accumulating
+``4*acc + digit*s`` with the multiples ``0``, ``s``, ``2s`` and ``3s`` of a 48-bit operand. The
+accumulator runs two cycles behind the divider, so the last product step of a level falls in the first
+cycle of the next.
 
-.. list-table:: Engine latency
+.. list-table:: Engine latency, from the dispatch request register
    :header-rows: 1
    :widths: 70 30
 
    * - Step
      - Core cycles
-   * - Datatype and snapshot read (address register, macro, output register)
+   * - Header register
+     - 1
+   * - Datatype and snapshot read (macro, capture register)
      - 2
-   * - Level 0 division with ``q0*s1``
+   * - Level 0, load and 7 steps, with ``q0*s1``
      - 8
-   * - Level 1 division with ``q1*j1``
+   * - Level 1, load and 7 steps, with ``q1*j1``
      - 8
-   * - Level 2 division with ``q2*j2``
+   * - Level 2, load and 7 steps, with ``q2*j2``
      - 8
-   * - Address sum and result register
-     - 2
+   * - Result register, last product step, address register
+     - 3
    * - Total
-     - 28
+     - 30
 
 Each level has its own divider, so one engine holds up to three packets and starts a new one every 8
-cycles. Dispatch hands accepted packets to the engines in turn, and the walker takes their results in the
+cycles. A read waits while the decoder owns the memories, and a header that reaches a busy engine waits
+for the next 8-cycle boundary, so 30 cycles is the least. Dispatch hands accepted packets to the engines in turn, and the walker takes their results in the
 same turn, which keeps packet order without a reorder buffer. The level-3 index is not passed on because
 the walker never wraps level 3.
 
 With ``N`` engines a header can start every ``8/N`` core cycles, 7.54/``N`` ns. At the stream's full
 rate of one beat per rx cycle a packet of ``B`` bytes lasts ``ceil(B/64)`` ns, so the engines keep up with
-packets down to 512/``N`` bytes (512, 256 and 171 bytes for one, two and three engines).
+packets down to 512/``N`` bytes (512, 256 and 171 bytes for one, two and three engines). The block is
+built with one engine, so line rate holds down to 512-byte packets.
 
 
 Segment walker
@@ -336,14 +343,19 @@ lane), let ``e = P - (p mod 64)``. The aligner reads beats ``e >> 6`` and ``(e >
 window of 128 bytes and takes output lane ``h`` from window byte ``h + ((P - p) mod 64)``. Lanes outside
 the piece are masked by the strobes, so the window may reach into a beat of the previous packet.
 
-The rotation ``(P - p) mod 64`` and the strobes are registered by the walker. The aligner then spends two
-stages on the 1024-to-512-bit byte funnel, three 2:1 mux levels each. The first stage shifts by
-multiples of 8 bytes (32, 16, 8) and keeps 71 bytes, and the second shifts by 4, 2 and 1 bytes. The
-select registers are copied per group of eight byte lanes so that no select bit drives more than about 70
-mux inputs. The payload buffer is read ahead, so a change of packet costs no cycle.
+The aligner takes pieces into a two-entry queue, works out the rotation ``(P - p) mod 64`` and the beats
+the piece needs in a decode stage, reads the payload buffer in a request stage and loads the window. It
+then spends two stages on the 1024-to-512-bit byte funnel, three 2:1 mux levels each. The first stage
+shifts by multiples of 8 bytes (32, 16, 8) and keeps 71 bytes, and the second shifts by 4, 2 and 1 bytes
+and forms the strobes. Each select is held in a true and a complement register, so that every 2:1 mux is
+one AND-OR cell. The payload buffer is read ahead, so a change of packet costs no cycle.
 
-The W port flops sit at the east edge. A skid buffer between the aligner and the port flops registers the
-ready that goes back to the aligner. The port flops themselves are held directly by ``host_wready``.
+The AW and W port registers of the write master sit at the east edge. Each bank is clocked through one
+clock gate whose enable is ``!valid || ready`` of its port, so ``host_awready`` and ``host_wready`` hold
+their banks through the gate enable rather than through about 580 mux selects. A skid entry in front of
+each bank takes the next request while the port holds, so the ready towards the aligner is registered.
+A burst's first W beat is loaded only after its AW has been loaded into the AW port register, so a W beat
+never reaches the port ahead of its burst's AW.
 
 
 Host writes
@@ -357,7 +369,9 @@ never merged into one beat, so a block shorter than 64 bytes costs one burst of 
 
 W beats follow the order of their bursts, and the write master never interleaves bursts. Because every
 write uses one ID, the host returns responses in issue order, and the write master matches each response
-to the oldest burst without one. ``host_bready`` is high whenever the core domain is out of reset. A packet
+to the oldest burst without one. It holds up to 8 addresses issued ahead of their data and up to 64 bursts
+whose last beat has gone out and whose response has not returned. When that burst FIFO is full, no further
+beat is taken from the aligner. ``host_bready`` is high whenever the core domain is out of reset. A packet
 is done when the response to its last burst returns. Its write failed if any of its responses had a
 ``bresp`` other than OKAY or a ``bid`` other than 0.
 
@@ -369,9 +383,12 @@ Dispatch decides every data packet in one cycle against its message's state in f
 a message that is not ACTIVE or has nothing left to account, counts the bytes of packets it drops for an
 ACTIVE message that is in error or that a packet overruns, and hands every other packet to an engine.
 When a packet is done, the tracker subtracts its length from ``R``, decrements ``O``, and records a host
-write error. An ACTIVE message with ``R <= 0`` and ``O = 0`` goes to COMPLETING. Its record is read from
-the context memory and queued for ``cpl_data``, and the message becomes FREE in the cycle its record
-transfers. The queue holds up to 32 records, one per message, so it cannot overflow. The exact rules and
+write error. An ACTIVE message with ``R <= 0`` and ``O = 0`` is marked ready. A round-robin pick takes
+one ready message at a time, makes it COMPLETING, reads its record from the context memory into a
+two-entry queue in front of the port register, and the message becomes FREE in the cycle its record
+transfers. A pick is made only while fewer than two queue entries are taken or on their way, so the queue cannot
+overflow, and a
+message waits in its ready flag for as long as the port is stalled. The exact rules and
 outcomes are in *Pearlite-DTU interface*, sections Data packets and Completions.
 
 Counting dropped bytes means that a message in error still completes, with the first error's status, once
@@ -391,18 +408,21 @@ Throughput and buffering
 The block writes one W beat per core cycle whenever a piece is ready. A 64-byte block at an unaligned
 address takes two beats, and the walker runs ahead of the aligner. Blocks shorter than 64 bytes cost one
 cycle each. With aligned blocks of 64 bytes or more the ingress accepts one beat per rx cycle, the
-stream's full rate, for packets down to 512/``FF_ENGINES`` bytes.
+stream's full rate, for packets down to 512/``FF_ENGINES`` bytes, 512 bytes with the one engine built.
 
-The stream's full rate is 512 Gb/s, 28% above the 400 Gb/s line rate. A 256-byte packet into an unaligned
-contiguous buffer takes five W beats, 4.72 ns, against 5.12 ns per packet at line rate, so it holds line
-rate though not the stream's full rate.
+The stream's full rate is 512 Gb/s, 28% above the 400 Gb/s line rate. A 512-byte packet into a
+contiguous buffer that starts off a 64-byte boundary takes nine W beats for its eight stream beats,
+8.49 ns, against 10.24 ns per packet at line rate, so it holds line rate though not the stream's full
+rate.
 
-From a header at the pins to its first W beat takes about 40 core cycles (estimate), most of it the
-engine's 28. At the full stream rate about 40 beats arrive in that time, so the 128-beat buffer leaves
-about 88 beats (5.6 KiB) to absorb host stalls. Packets stay cut-through. If packets were stored whole
+From a header at the pins to its first W beat takes about 45 core cycles (estimate), most of it the
+engine's 30. At the full stream rate about 45 beats arrive in that time, so the 128-beat buffer leaves
+about 80 beats (5 KiB) to absorb host stalls. Packets stay cut-through. If packets were stored whole
 before being read, the 8 KiB buffer would hold only about 78% of line rate for 4 KiB packets.
 
-Two figures from the sustained workload check these rates, each with a locked limit of 1,000.
+Two figures from the sustained workload check these rates, each with a locked limit of 1,000. With one
+engine the ingress workload uses 512-byte packets (eight beats). A third figure, from a run of its own,
+checks the unaligned case.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +438,9 @@ Two figures from the sustained workload check these rates, each with a locked li
    * - ``write_beats_per_kcycle``
      - W beats per 1,000 core cycles over the steady part of a run of 64-byte blocks at unaligned
        addresses. An aligner slower than one beat a cycle lowers it.
+   * - ``unaligned_write_ps_per_packet``
+     - Time per 512-byte packet over the steady part of a stream into a contiguous buffer 16 bytes past a
+       64-byte boundary. The run fails above 10,240 ps, the packet time at line rate.
 
 
 Clocks, crossings and clock gates
@@ -455,12 +478,16 @@ Resets
 
 Each domain has a reset synchronizer (``dtu_reset_sync``) with two outputs:
 
-* ``arst_n`` is asserted asynchronously and released after two edges of the domain's clock. It only gates
-  the handshake outputs, ``rx_tready`` in the rx domain and ``host_awvalid``, ``host_wvalid``,
-  ``host_bready`` and ``cpl_valid`` in the core domain. ``rx_tready`` is also gated by the core reset, seen
-  through a second synchronizer in the rx domain.
-* ``srst_n`` is a flop that follows ``arst_n``, so it is asserted and released synchronously. It drives
-  every synchronous reset, every clock-gate enable and every memory control.
+* ``arst_n`` comes from two flops that the reset pin clears asynchronously, so it is asserted at once and
+  released after two edges of the domain's clock. It only gates the handshake outputs, ``rx_tready`` in
+  the rx domain and ``host_awvalid``, ``host_wvalid``, ``host_bready`` and ``cpl_valid`` in the core
+  domain. ``rx_tready`` is also gated by the core reset, seen through a second reset synchronizer on
+  ``rx_clk``, whose ``srst_n`` also sets the flush request.
+* ``srst_n`` passes ``arst_n`` through two more flops without a clear, so it is asserted and released
+  synchronously. ``arst_n`` can fall at any moment, so the first of them may go metastable, and the second
+  gives it a cycle to settle before the reset reaches the synchronous logic, the memory controls and the
+  clock-gate enables. ``srst_n`` drives every synchronous reset, every clock-gate enable and every memory
+  control.
 
 Every functional flop has a synchronous reset or none, so that every one can be an ASAP7 scan flop. Because
 ``srst_n`` changes only on a clock edge, every flop and macro input sees the reset at the same edge and
@@ -498,16 +525,21 @@ What each reset does
      - As a core reset, and the rx domain is reset too. One flush covers both.
      -
 
-The host's AXI slave and completion consumer must be reset together with ``core_rst_n``. After a flush
-the transport layer re-sends every packet of every message that has not completed. The exact duties are
-in *Pearlite-DTU interface*, section Transport layer and host.
+The host's AXI slave and completion consumer must be reset together with ``core_rst_n``. After a core
+reset every datatype is invalid and every message FREE, so the transport re-sends every datatype write,
+and the post, snapshot writes and data packets of every message not completed. After an rx reset alone it
+re-sends the snapshot writes and data packets of every message not completed, and any post or datatype
+write that may still have been in the block, because the flush discards those too. A re-sent post of a
+message that is still posted is ignored. The exact duties are in *Pearlite-DTU interface*, section Transport
+layer and host.
 
 Minimum reset length
 --------------------
 
 The minimum length of each reset is 4 cycles of its own clock, 4.000 ns for ``rx_rst_n`` and 3.772 ns for
-``core_rst_n``. We count the edges of the domain's clock after the pin falls, taking the worst phase,
-where the pin falls inside the setup window of the first edge.
+``core_rst_n``. We require the reset to be complete while the pin is still low. We count the edges of the
+domain's clock after the pin falls, taking the worst phase, where the pin falls inside the setup window of
+the first edge.
 
 .. list-table::
    :header-rows: 1
@@ -516,27 +548,30 @@ where the pin falls inside the setup window of the first edge.
    * - Edge
      - What happens
    * - at once
-     - Both flops of the two-flop synchronizer are cleared asynchronously, so ``arst_n`` falls and the
-       handshake outputs go low.
+     - Both asynchronously cleared flops are cleared, so ``arst_n`` falls and the handshake outputs go
+       low.
    * - 1
-     - The synchronous-assertion flop samples ``arst_n`` as it falls and may miss it or resolve late. We
+     - The first synchronous flop samples ``arst_n`` as it falls and may miss it or go metastable. We
        count nothing at this edge.
    * - 2
-     - The synchronous-assertion flop captures the low level for certain and ``srst_n`` falls. The
-       clock-gate latches are transparent while the clock is low, so in the second half of this cycle
-       every gate takes an enable that includes the reset and opens.
+     - The first synchronous flop captures the low level for certain. The second samples the first's
+       value from edge 1, which has settled but may still be high.
    * - 3
-     - Every synchronous flop, behind a gate or not, takes its reset value, and every memory control
-       register goes inactive. The reset is complete.
+     - The second synchronous flop captures the low level and ``srst_n`` falls. The clock-gate latches are
+       transparent while the clock is low, so in the second half of this cycle every gate takes an enable
+       that includes the reset and opens.
    * - 4
-     - Margin. The pin is still low. It rises just before edge 5 at the earliest, possibly inside the
-       recovery window of the first synchronizer flop, and by then the reset has been complete for a
-       whole cycle.
+     - Every synchronous flop, behind a gate or not, takes its reset value, and every memory control
+       register goes inactive. The reset is complete. The pin is still low and rises just before edge 5
+       at the earliest, possibly inside the recovery window of the first asynchronously cleared flop.
 
-After the pin rises, the two-flop synchronizer raises ``arst_n`` two or three edges later, and ``srst_n``
-follows one edge after that, so the logic is held in reset for at least two more edges. With
-``test_mode`` set, the pin drives the reset directly and 4 cycles give at least three clean reset
-edges.
+After the pin rises, ``arst_n`` rises two or three edges later, after edge 6 at the earliest, so the
+handshake outputs stay forced low for two more edges after every flop behind them holds its reset value.
+``srst_n`` follows two edges after ``arst_n``, so the logic is held in reset from edge 4 to edge 8 at
+least. A shorter pulse is stretched by the synchronizer, but below two cycles ``arst_n`` could release the
+handshake outputs one edge before the flops behind them are reset. Four cycles is the least whole number
+for which the reset completes with the pin still low. With ``test_mode`` set, the pin drives the reset
+directly and 4 cycles give at least three clean reset edges.
 
 The reset length does not have to cover the flush. The flush that a reset starts runs on after release for
 as long as it takes, and ``rx_tready`` stays low until it has ended. The core reset reaches the rx side
@@ -546,7 +581,9 @@ Flush handshake
 ---------------
 
 Either reset starts a flush (``dtu_flush``). The handshake flops are not cleared by the reset of the side
-that receives them. The rx request flop is set by the rx reset itself.
+that receives them. The rx request flop ``rx_req`` is set while the rx reset, or the core reset as seen in
+the rx domain, is applied, and it clears on the rising edge of the command as seen in the rx domain.
+``core_flush_stop`` is high in STOP, CMD and CLEAR.
 
 .. list-table::
    :header-rows: 1
@@ -556,30 +593,38 @@ that receives them. The rx request flop is set by the rx reset itself.
      - Core side
      - rx side
    * - start
-     - The core FSM resets into STOP, or enters STOP when it sees the rx request.
-     - The request is set while the rx reset is applied. ``rx_tready`` is low.
+     - The core FSM resets into STOP, or enters STOP when it sees ``rx_req``.
+     - ``rx_req`` is set while either reset is applied. ``rx_tready`` is low.
    * - STOP
-     - Dispatch takes no header and the engines and walker stop. The write master completes every issued
-       burst with zero-strobe beats and collects every response. The FSM waits until the core is drained
+     - Dispatch takes no header and the engines and walker stop. The write master finishes every burst
+       whose AW has been committed to the port with zero-strobe beats and collects every response. The
+       tracker lets every finished message's record transfer. The FSM waits until both report drained
        and ``done`` is 0.
-     -
+     - ``rx_tready`` stays low, held by ``rx_req``.
    * - CMD
      - ``cmd = 1``.
-     - On first seeing ``cmd``, clears the write pointer, the parser and the write side of the header
-       FIFO, drops its request and raises ``done``.
+     - On the rising edge of ``cmd`` as seen, clears the write pointer, the parser and the write side of
+       the header FIFO and drops ``rx_req``. ``done`` follows one cycle later.
    * - CLEAR
      - On seeing ``done``, clears the read and free pointers, dispatch, engines, walker and aligner, sets
        ``R = L`` and ``O = 0`` in every ACTIVE message, and drops ``cmd``.
      - ``done`` follows ``cmd`` to 0.
    * - IDLE
      - On seeing ``done = 0``, resumes.
-     - Resumes once no request, ``cmd`` or core reset is seen, and ``rx_tready`` may rise.
+     - Resumes once neither reset, ``rx_req``, ``cmd`` nor ``done`` is seen, and ``rx_tready`` may rise.
 
-A burst counts as issued once its AW has been presented. AXI4 requires the AW to stay until accepted, and
-the host expects ``awlen + 1`` beats, so the beats not yet sent go out with zero strobes. A W beat already
-presented keeps its data. Responses collected during the flush still set status 5 on a failed write, but
-their packets are not counted. Because the flush waits for the host, no fixed reset length could cover it,
-which is why the flush stays pending after release.
+A burst counts as issued once its AW has been committed to the AW port register. AXI4 requires the AW to
+stay until accepted, and the host expects ``awlen + 1`` beats, so the beats not yet sent go out with zero
+strobes. A W beat already presented keeps its data. No new AW is committed during a flush. Responses
+collected during the flush are neither counted nor checked, so an error in one sets no status, and the
+packet is written again when the transport re-sends it. Because the flush waits for the host and the
+completion consumer, no fixed reset length could cover it, which is why the flush stays pending after
+release.
+
+``rx_tready`` is low from the assertion of either reset until the handshake ends: ``rx_req`` holds it low
+up to the rx clear, and ``cmd`` and ``done`` as seen in the rx domain hold it low after that. Because
+``rx_req`` is set for as long as a reset is applied, a flush that clears during a long reset is followed
+by another, so the last flush always ends after the release.
 
 After the drain, the handshake makes four synchronizer crossings (``cmd`` up, ``done`` up, ``cmd`` down,
 ``done`` down), each two to three cycles of the receiving clock, so it ends about 12 to 16 ns after the
@@ -622,11 +667,23 @@ and their bytes counted.
      - write master, ``bresp`` not OKAY or ``bid`` not 0
    * - Framing error
      - 6
-     - parser, through a marker that follows the packet's header
+     - parser, through a framing-error marker (below)
 
-A datatype write with a zero block length or count stores an invalid entry. A datatype write to an entry
-that a posted message names is ignored, so the message keeps using the entry it was posted with. The
-outcome of every case at the ports is in *Pearlite-DTU interface*.
+The parser pushes at most one marker per packet into the header FIFO, for the message ID in header bits
+[7:3] whatever the packet's type. A first beat with length 0 or over 4,096 pushes a marker with that beat
+and no header, and the rest of the packet is discarded. A packet whose header was pushed gets a marker
+after its header, pushed at its last beat (a cycle later when the first beat is also the last), if ``rx_tlast`` came
+early or late or any ``rx_tkeep`` was wrong. Dispatch passes a marker to the tracker in stream order like a
+packet decision. It sets status 6 if the message is ACTIVE with status 0 and is otherwise ignored, and it
+counts no bytes. The packet's own header has been decided before its marker, so a packet with a framing
+error is written and counted as usual, filler beats included.
+
+A datatype write with a zero block length or count marks the entry invalid and leaves the memory as it
+was. A datatype write to an entry that a posted message names is ignored, so the message keeps using the
+entry it was posted with. Two things are not checked. A message's length is not compared with the size
+of its datatype, and a snapshot left by an earlier post of the same message ID is used as it is, so
+rewriting the snapshots after each post is the host's duty. The outcome of every case at the ports is in
+*Pearlite-DTU interface*.
 
 
 Timing budgets
@@ -721,37 +778,41 @@ port register from that mean that sign-off allows, taken as 5% of the period (47
      - 407 ps
      - 70 ps
      - 337 ps
-   * - ``host_wready`` to 578 hold enables
+   * - ``host_wready`` to the W port clock gate and W control flops
      - core
      - 424 ps
      - 407 ps
-     - 320 ps
-     - 87 ps
-   * - ``host_awready`` to 57 hold enables
+     - 250 ps
+     - 157 ps
+   * - ``host_awready`` to the AW port clock gate and AW control flops
      - core
      - 424 ps
      - 407 ps
-     - 150 ps
-     - 257 ps
+     - 250 ps
+     - 157 ps
    * - ``cpl_data``, ``cpl_valid`` outputs
      - core
      - 424 ps
      - 444 ps
-     - 200 ps
-     - 244 ps
-   * - ``cpl_ready`` to 129 hold enables
+     - 220 ps
+     - 224 ps
+   * - ``cpl_ready`` to about 130 hold selects
      - core
      - 424 ps
      - 407 ps
-     - 220 ps
-     - 187 ps
+     - 250 ps
+     - 157 ps
 
 Inside budgets are the period less the outside delay, the setup uncertainty, the register offset and, for
-inputs, the setup time. A master port cannot act on a registered ready, so ``host_awready``,
-``host_wready`` and ``cpl_ready`` drive the hold enables of their own port flops directly. The W tree is
-the tightest. Its 578 loads (512 data, 64 strobes, ``wlast``, ``wvalid``) spread along about 180 um of the
-east edge need five buffer levels and the wire along the edge, about 280 ps, plus one enable gate in front
-of the flops (estimate). The completion paths include up to 170 um of buffered wire, about 100 ps
+inputs, the setup time. A master port cannot act on a registered ready, so the three ready inputs act on
+their own port registers directly. ``host_awready`` and ``host_wready`` each reach the enable of the one
+clock gate of their port register bank, ``!valid || ready``, which is timed like a flop's data input
+against the rising edge. Each also reaches a few control flops (the valid flop, the skid entry, the count
+of issued burst lengths and, for AW, the write enables of that 8-entry list), about six gate levels from
+the pin (estimate). ``cpl_ready`` drives the hold selects of the 124 record flops behind ``cpl_data`` and
+of the flop behind ``cpl_valid``, and the read pointer and counts of the completion queue. The completion
+paths in the A0 table include up to about 180 um of buffered wire from the south edge to the completion
+region, about 110 ps (estimate). For the B0 pin site they grow to about 270 um, about 55 ps more
 (estimate), so they hold for either pin site.
 
 Input hold is judged with a zero outside delay against the same mean arrival. Input paths that have only
@@ -791,6 +852,26 @@ In ``shift`` mode every port has 40% of the 10 ns period outside the block.
 
 Floorplan
 =========
+
+Cell count
+----------
+
+The plan was about 51,000 placed cells, about 8,000 of them flops. The first synthesis of the full RTL
+with one engine (OpenROAD-flow-scripts, ASAP7 LVT) gave 72,743 cells, 15,209 of them flops, and
+21,000 um2 with the macros. We therefore plan about 73,000 cells after synthesis and about 75,000 to
+80,000 placed cells once timing repair, hold buffers and tap cells are in (estimate). No function was cut
+and nothing was added to reach a count. The count is above the plan for these reasons:
+
+* The kit's flops have only an inverted output, so most flops come with an inverter, about 10,000
+  inverters in all.
+* The engine carries every field of the walk through five stages, about 2,600 flops.
+* The aligner's two-beat window and its stages hold about 2,800 flops.
+* The write master's 64-entry burst FIFO and its skid entries hold about 2,600 flops.
+* The header FIFO holds about 960 flops.
+* The per-message state of the tracker holds about 1,900 flops.
+
+Each further engine would add about 9,300 cells and 2,600 flops, so ``FF_ENGINES`` is 1, and line rate
+holds down to 512-byte packets.
 
 Area and outline
 ----------------
@@ -833,13 +914,12 @@ Area and outline
 Areas are the LEF outlines, which the floorplan uses. The Liberty files state a smaller area (10,987 um2
 in total).
 
-Synthesis fixes the cell area. Our estimate for now is about 8,500 flops as scan flops at 0.365 um2
-(3,100 um2) and about 42,500 other cells at 0.09 um2 on average (3,800 um2), 6,900 um2 in all. Timing
-repair, hold buffers and tap cells add about 15% by routing, which gives about 8,100 um2 (estimate). At
-52% utilization of cells, taps and macros the core is then about 37,300 um2. With a 2 um margin between
-core and die and a die 1.5 tall to 1 wide, the die is about 161 by 241.5 um (0.039 mm2) and the core about
-157 by 237.5 um (estimate). The floorplan step computes the outline from the synthesized area in the same
-way. The 52% target applies to the routed design.
+The floorplan sizes the core from the synthesized netlist after the scan flops have been swapped in, so
+that cells and macros take 52% of the core area. The core has an aspect ratio of 1.513, so that with a
+2 um margin between core and die the die is 1.5 tall to 1 wide. The first floorplan gave a die of about
+170.8 by 256.4 um and a core of about 166.8 by 252.4 um (run record *Trial placement of the integrated
+design*). The floorplan check holds the utilization at the floorplan to 52% within 1.5 points. Timing
+repair and hold buffers raise it by routing, to about 53 to 54% (estimate).
 
 Placement by data flow
 ----------------------

@@ -47,6 +47,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post_detail.tc
 export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The improver moved a completion port flop out of its region (DPL-0008).
+export ENABLE_DPO           = 0
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER    = M2

@@ -108,12 +108,10 @@ module dtu_completion_tracker
   logic                  u_accept;
   logic                  u_marker;
   logic                  u_beyond;
-  logic [PLEN_W-1:0]     u_length;
   logic                  d_valid;
   logic [MSGS-1:0]       d_hit;
   logic [PLEN_W-1:0]     d_length;
   logic                  d_error;
-  logic [PLEN_W:0]       both_length;          // u_length + d_length
 
   // DECISION
   // The decision reads the registers in the same cycle. The U stage has not yet written the last
@@ -158,10 +156,19 @@ module dtu_completion_tracker
     u_accept <= pkt_accept;
     u_marker <= pkt_marker;
     u_beyond <= beyond;
-    u_length <= pkt_length;
     d_length <= done_length;
     d_error <= done_error;
-    both_length <= pkt_length + done_length;
+  end
+
+  // A collision with a response of the same message is settled here, a cycle ahead of the U stage, so
+  // the remaining-count update starts from a registered length.
+  logic                  same_next;
+  logic [PLEN_W:0]       u_subtrahend;
+
+  assign same_next = pkt_valid & done_valid & ~flush_stop & pkt_select[done_msg];
+
+  always_ff @(posedge core_clk) begin
+    u_subtrahend <= same_next ? ((PLEN_W+1)'(pkt_length) + (PLEN_W+1)'(done_length)) : {1'b0, pkt_length};
   end
 
   // U STAGE
@@ -173,12 +180,10 @@ module dtu_completion_tracker
   logic                  u_status_ok;
   logic                  counted;
   logic                  set_error;
-  logic                  same;
   logic [REMAIN_W-1:0]   u_remaining;
   logic [REMAIN_W-1:0]   d_remaining;
   logic [OUTST_W-1:0]    u_outstanding;
   logic [OUTST_W-1:0]    d_outstanding;
-  logic [PLEN_W:0]       u_subtrahend;
   logic [REMAIN_W-1:0]   u_remaining_next;
   logic [REMAIN_W-1:0]   d_remaining_next;
   logic [OUTST_W-1:0]    u_outstanding_next;
@@ -202,14 +207,12 @@ module dtu_completion_tracker
   assign u_status_ok = |(u_hit & status_ok);
   assign counted = u_valid & ~u_accept & ~u_marker & u_active & u_positive;
   assign set_error = u_valid & u_active & u_status_ok & (u_marker | (u_beyond & u_positive));
-  assign same = u_valid & d_valid & (|(u_hit & d_hit));
 
   // remaining - n <= 0 is remaining + ~n < 0, a sign that needs only the carries, so the flag is ready
   // with the difference.
   logic [REMAIN_W-1:0]   u_below;
   logic [REMAIN_W-1:0]   d_below;
 
-  assign u_subtrahend = same ? both_length : {1'b0, u_length};
   assign u_remaining_next = u_remaining - REMAIN_W'(u_subtrahend);
   assign d_remaining_next = d_remaining - REMAIN_W'(d_length);
   assign u_below = u_remaining + ~REMAIN_W'(u_subtrahend);

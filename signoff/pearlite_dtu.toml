@@ -74,3 +74,8 @@ reason = "reserved header bits, ignored by specification"
 what = "constant_output"
 names = ["host_awid", "host_awsize", "host_awburst", "host_awaddr[63]", "host_awaddr[62]", "host_awaddr[61]", "host_awaddr[60]", "host_awaddr[59]", "host_awaddr[58]", "host_awaddr[57]", "host_awaddr[56]", "host_awaddr[55]", "host_awaddr[54]", "host_awaddr[53]", "host_awaddr[52]", "host_awaddr[51]", "host_awaddr[50]", "host_awaddr[49]", "host_awaddr[48]", "cpl_data[127]", "cpl_data[126]", "cpl_data[125]", "cpl_data[124]"]
 reason = "one write ID, 64-byte INCR bursts, 48-bit host addresses and the reserved completion bits are fixed by specification"
+
+# DELIBERATE FAULTS
+[[fault]]
+patch = "tests/faults/slow_walker.patch"
+fails = "goals"
