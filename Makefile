@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: test all synth floorplan place global-place check-floorplan early bench model cases lint clean FORCE
+.PHONY: image test all synth floorplan place global-place check-floorplan early bench model cases lint clean FORCE
 
 all: place
 
@@ -93,3 +93,9 @@ clean:
 
 test:
 	scripts/run_tests.sh
+
+# PICTURE OF THE PLACED LAYOUT
+image: $(RESULTS)/3_place.odb
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/placed.def' > $(BUILD)/write_def.tcl
+	openroad -exit -no_splash $(BUILD)/write_def.tcl
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/placed.def -rd png=doc/images/placed.png

@@ -126,7 +126,7 @@ Ports
      - in
      - 1
      - core
-     - AW ready. Drives the hold enable of the AW port flops directly.
+     - AW ready. Drives the clock-gate enable of the AW port registers directly.
      -
    * - ``host_wdata``
      - out
@@ -156,7 +156,7 @@ Ports
      - in
      - 1
      - core
-     - W ready. Drives the hold enable of the W port flops directly.
+     - W ready. Drives the clock-gate enable of the W port registers directly.
      -
    * - ``host_bid``
      - in
@@ -198,7 +198,7 @@ Ports
      - in
      - 1
      - core
-     - completion ready. Drives the hold enable of the completion port flops directly.
+     - completion ready. Drives the hold of the completion port registers directly.
      -
    * - ``scan_en``
      - in
@@ -214,13 +214,13 @@ Ports
      -
    * - ``scan_in``
      - in
-     - 24
+     - 32
      -
-     - scan chain inputs
+     - scan chain inputs. Chains 0 to 3 hold ``rx_clk`` flops, chains 4 to 31 ``core_clk`` flops.
      -
    * - ``scan_out``
      - out
-     - 24
+     - 32
      -
      - scan chain outputs. No meaning in functional mode.
      -
@@ -282,8 +282,8 @@ After a flush, and after every ``rx_tlast``, the parser expects a first beat.
      - The packet is accepted and discarded up to ``rx_tlast``, and a framing-error marker is pushed for
        message ID [7:3]. Its bytes are never counted.
    * - ``rx_tlast`` before the expected beat count
-     - The parser writes filler beats of unspecified content up to the expected count, with
-       ``rx_tready`` low meanwhile. A marker follows the header.
+     - The parser writes filler beats of zero bytes up to the expected count, with ``rx_tready`` low
+       meanwhile. A marker follows the header.
    * - More beats than expected
      - The beats past the count are discarded up to ``rx_tlast``. A marker follows the header.
    * - ``rx_tkeep`` not as the rule above on any beat
@@ -291,9 +291,13 @@ After a flush, and after every ``rx_tlast``, the parser expects a first beat.
    * - SOP = 1 on a beat inside a packet
      - Ignored, the beat is payload.
 
-A packet whose header was pushed is processed like any other, filler beats included, whatever its type. A
-marker for a message that is ACTIVE with status 0 sets status 6. The marker uses header bits [7:3] for
-every packet type, including a datatype write, whose bits [7:3] carry no message ID.
+A packet gets at most one marker. For a first beat with an invalid length it is pushed with that beat,
+and no header is pushed. Otherwise it is pushed at the packet's last beat, after the header, or one cycle
+later when the first beat is also the last. A packet whose header was pushed is processed like any other,
+filler beats included, whatever its type. Markers reach dispatch in stream order with the headers. A marker
+for a message that is ACTIVE with status 0 sets status 6, and any other marker has no effect. A marker
+counts no bytes. The marker uses header bits [7:3] for every packet type, including a datatype write, whose
+bits [7:3] carry no message ID.
 
 
 Configuration packets
@@ -362,7 +366,8 @@ Type 1, message ID in header bits [7:3], one beat.
 
 Outcome. A post for a message that is not FREE is ignored. Otherwise the message becomes ACTIVE with
 ``R = L`` and ``O = 0``, and status 1 if the datatype is invalid, else 2 if the length is 0 or over
-524,288 (the length is then taken as 0, so the message completes at once), else 0.
+524,288 (the length is then taken as 0, so the message completes at once), else 0. The length is not
+compared with the size of the datatype.
 
 Snapshot write
 --------------
@@ -438,8 +443,8 @@ For an accepted packet the block finds the loop state at byte ``d`` and walks th
 * Lane ``h`` of ``host_wdata`` carries the byte for host address ``(address & ~63) + h`` of its beat.
   ``host_wstrb`` marks exactly the piece's bytes, and ``host_wlast`` the burst's last beat. Unstrobed
   lanes are undefined. Bytes of different blocks never share a beat.
-* W beats follow the order of their bursts. The block may present a burst's W beats before or after its
-  AW, as AXI4 allows.
+* W beats follow the order of their bursts. A burst's first W beat is presented no earlier than the cycle
+  after its AW was first presented, so the host may wait for AW before it accepts W.
 * All writes use ID 0, so responses return in issue order and each belongs to the oldest burst still
   waiting for one. A packet is done when the response to its last burst returns.
 
@@ -505,11 +510,12 @@ packet of its message has had all its write responses. Records of different mess
 Resets and the flush at the ports
 =================================
 
-Either reset starts a flush. The flush stops both sides, completes every issued burst with zero-strobe
-beats, collects every response, and then discards every packet in the payload buffer or in flight. A
-discarded packet is not counted, and in every ACTIVE message ``R`` is set back to ``L`` and ``O`` to 0.
-The flush runs on after the reset is released for as long as the host takes to accept those beats and
-return those responses.
+Either reset starts a flush. The flush stops both sides, completes every issued burst (every AW already
+presented) with zero-strobe beats, collects every response, lets every record of a finished message
+transfer, and then discards every packet in the payload buffer or in flight. A discarded packet is not
+counted, and in every ACTIVE message ``R`` is set back to ``L`` and ``O`` to 0. The flush runs on after
+the reset is released for as long as the host takes to accept those beats and return those responses and
+the completion consumer takes to accept those records.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +535,8 @@ return those responses.
      - 0 in core reset, 1 otherwise
      - 1
    * - ``cpl_valid``
-     - 0 in core reset. In an rx reset alone, queued records are still sent.
+     - 0 in core reset. In an rx reset alone, records of finished messages are still sent, and the flush
+       waits for them.
      - Records follow as messages complete.
 
 .. list-table::
@@ -547,7 +554,8 @@ return those responses.
      - As ``core_rst_n`` alone.
 
 The minimum length of each reset is 4 cycles of its own clock, with that clock running. A response that
-returns during a flush for a discarded packet still sets status 5 if it reports an error.
+returns during a flush is taken and neither counted nor checked, so an error in it sets no status. The
+packet is written again when the transport re-sends it.
 
 
 Requests that meet
@@ -609,16 +617,18 @@ The block relies on the following from the transport layer and the host.
 * Each data packet is delivered once, and the data packets of a message cover its bytes 0 to ``L-1``
   exactly once. A duplicate or overlapping packet is counted twice and can complete the message early.
 * After each post, the snapshots that the message's packets read are written again. A snapshot left by
-  an earlier post of the same message ID is used as it is.
+  an earlier post of the same message ID is used as it is, and the block does not check for one.
 * A message ID is posted again only after its record has transferred and no packet of the earlier message
   can still arrive.
-* After a flush the transport re-sends every packet of every message whose record has not transferred.
-  After an rx reset alone that is every data packet and snapshot write of those messages. A re-sent post
-  is ignored while its message is ACTIVE or COMPLETING, so posts need not be re-sent, and the post of a
-  message whose record may already have transferred must not be re-sent. After a core reset every
-  message is FREE, so the transport re-sends the datatype writes, posts, snapshot writes and data packets
-  of every message whose record had not transferred when the reset was asserted.
-* The host's AXI slave returns exactly one response for each burst, with ID 0, and accepts W beats before
-  or after their AW as AXI4 requires. It and the completion consumer are reset together with
-  ``core_rst_n``.
+* After a core reset every datatype is invalid and every message FREE. The transport re-sends, in stream
+  order, every datatype write, and the post, snapshot writes and data packets of every message whose
+  record had not transferred when the reset was asserted.
+* After an rx reset alone messages, datatypes and snapshots are kept. The transport re-sends, in stream
+  order, the snapshot writes and data packets of every message whose record has not transferred. A post
+  or datatype write that may still have been in the block is re-sent too, because the flush discards it,
+  and datatype writes are then re-sent from the earliest such one on. A re-sent post is ignored while its
+  message is ACTIVE or COMPLETING, and the post of a message whose record may already have transferred
+  must not be re-sent.
+* The host's AXI slave returns exactly one response for each burst, with ID 0. It and the completion
+  consumer are reset together with ``core_rst_n``.
 * Both clocks run while their resets are applied.

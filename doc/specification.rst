@@ -296,9 +296,9 @@ cycle of the next.
 
 Each level has its own divider, so one engine holds up to three packets and starts a new one every 8
 cycles. A read waits while the decoder owns the memories, and a header that reaches a busy engine waits
-for the next 8-cycle boundary, so 30 cycles is the least. Dispatch hands accepted packets to the engines in turn, and the walker takes their results in the
-same turn, which keeps packet order without a reorder buffer. The level-3 index is not passed on because
-the walker never wraps level 3.
+for its next boundary, so 30 cycles is the least. Dispatch hands accepted packets to the engines in turn,
+and the walker takes their results in the same turn, which keeps packet order without a reorder buffer.
+The level-3 index is not passed on because the walker never wraps level 3.
 
 With ``N`` engines a header can start every ``8/N`` core cycles, 7.54/``N`` ns. At the stream's full
 rate of one beat per rx cycle a packet of ``B`` bytes lasts ``ceil(B/64)`` ns, so the engines keep up with
@@ -370,7 +370,7 @@ never merged into one beat, so a block shorter than 64 bytes costs one burst of 
 W beats follow the order of their bursts, and the write master never interleaves bursts. Because every
 write uses one ID, the host returns responses in issue order, and the write master matches each response
 to the oldest burst without one. It holds up to 8 addresses issued ahead of their data and up to 64 bursts
-whose last beat has gone out and whose response has not returned. When that burst FIFO is full, no further
+whose last beat it has taken and whose response has not returned. When that burst FIFO is full, no further
 beat is taken from the aligner. ``host_bready`` is high whenever the core domain is out of reset. A packet
 is done when the response to its last burst returns. Its write failed if any of its responses had a
 ``bresp`` other than OKAY or a ``bid`` other than 0.
@@ -386,10 +386,9 @@ When a packet is done, the tracker subtracts its length from ``R``, decrements `
 write error. An ACTIVE message with ``R <= 0`` and ``O = 0`` is marked ready. A round-robin pick takes
 one ready message at a time, makes it COMPLETING, reads its record from the context memory into a
 two-entry queue in front of the port register, and the message becomes FREE in the cycle its record
-transfers. A pick is made only while fewer than two queue entries are taken or on their way, so the queue cannot
-overflow, and a
-message waits in its ready flag for as long as the port is stalled. The exact rules and
-outcomes are in *Pearlite-DTU interface*, sections Data packets and Completions.
+transfers. A pick is made only while fewer than two queue entries are taken or on their way, so the queue
+cannot overflow, and a message waits in its ready flag for as long as the port is stalled. The exact
+rules and outcomes are in *Pearlite-DTU interface*, sections Data packets and Completions.
 
 Counting dropped bytes means that a message in error still completes, with the first error's status, once
 the transport has delivered its whole length. A completion is sent only when every accepted packet of the
@@ -468,7 +467,8 @@ pointers in Gray code through two-flop synchronizers), the header FIFO (flop sto
 the resets and flush handshake. Each crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold``, never with clock groups. Synchronizers sit behind the ``dtu_sync`` wrapper.
 
-Clock gates (ASAP7 ICG behind the ``dtu_clock_gate`` wrapper) gate the 512-bit stages and idle engines.
+Clock gates (ASAP7 ICG behind the ``dtu_clock_gate`` wrapper) gate the 512-bit stages, the stages of the
+engine and of the aligner, and the AW and W port banks, where the gate is also the hold of the port.
 Each gate's enable is the stage enable ORed with the inverted synchronous reset of its domain, so that a
 synchronous reset reaches the flops behind a closed gate. ``scan_en`` opens every gate.
 
@@ -514,7 +514,7 @@ What each reset does
        packet in the buffer or in flight is discarded and not counted. In every ACTIVE message ``R`` is
        set back to ``L`` and ``O`` to 0. The parser then waits for a first beat (SOP).
      - Messages and their status, datatypes, snapshots, contexts, the completion queue. Completions of
-       COMPLETING messages still go out.
+       finished messages still go out, and the flush waits until they have.
    * - ``core_rst_n`` alone
      - The core domain, the AXI master and the completion port are reset. Every message becomes FREE,
        every datatype invalid and the completion queue empty. ``rx_tready`` goes low at once, and the rx
@@ -530,8 +530,8 @@ reset every datatype is invalid and every message FREE, so the transport re-send
 and the post, snapshot writes and data packets of every message not completed. After an rx reset alone it
 re-sends the snapshot writes and data packets of every message not completed, and any post or datatype
 write that may still have been in the block, because the flush discards those too. A re-sent post of a
-message that is still posted is ignored. The exact duties are in *Pearlite-DTU interface*, section Transport
-layer and host.
+message that is still posted is ignored. The exact duties are in *Pearlite-DTU interface*, section
+Transport layer and host.
 
 Minimum reset length
 --------------------
@@ -672,11 +672,11 @@ and their bytes counted.
 The parser pushes at most one marker per packet into the header FIFO, for the message ID in header bits
 [7:3] whatever the packet's type. A first beat with length 0 or over 4,096 pushes a marker with that beat
 and no header, and the rest of the packet is discarded. A packet whose header was pushed gets a marker
-after its header, pushed at its last beat (a cycle later when the first beat is also the last), if ``rx_tlast`` came
-early or late or any ``rx_tkeep`` was wrong. Dispatch passes a marker to the tracker in stream order like a
-packet decision. It sets status 6 if the message is ACTIVE with status 0 and is otherwise ignored, and it
-counts no bytes. The packet's own header has been decided before its marker, so a packet with a framing
-error is written and counted as usual, filler beats included.
+after its header, pushed at its last beat (a cycle later when the first beat is also the last), if
+``rx_tlast`` came early or late or any ``rx_tkeep`` was wrong. Dispatch passes a marker to the tracker in
+stream order like a packet decision. It sets status 6 if the message is ACTIVE with status 0 and is
+otherwise ignored, and it counts no bytes. The packet's own header has been decided before its marker, so
+a packet with a framing error is written and counted as usual, filler beats included.
 
 A datatype write with a zero block length or count marks the entry invalid and leaves the memory as it
 was. A datatype write to an entry that a posted message names is ignored, so the message keeps using the
@@ -916,10 +916,11 @@ in total).
 
 The floorplan sizes the core from the synthesized netlist after the scan flops have been swapped in, so
 that cells and macros take 52% of the core area. The core has an aspect ratio of 1.513, so that with a
-2 um margin between core and die the die is 1.5 tall to 1 wide. The first floorplan gave a die of about
-170.8 by 256.4 um and a core of about 166.8 by 252.4 um (run record *Trial placement of the integrated
-design*). The floorplan check holds the utilization at the floorplan to 52% within 1.5 points. Timing
-repair and hold buffers raise it by routing, to about 53 to 54% (estimate).
+2 um margin between core and die the die is 1.5 tall to 1 wide. The first floorplan of the integrated
+design gave a die of 172.7 by 259.2 um, a core of about 168.7 by 255.2 um and 51.2% utilization, and its
+detailed placement 75,141 standard cells without taps and fill (run record *Integrated design through
+detailed placement*). The floorplan check holds the utilization at the floorplan to 52% within 1.5
+points. Timing repair and hold buffers raise it by routing, to about 53 to 54% (estimate).
 
 Placement by data flow
 ----------------------
@@ -932,51 +933,60 @@ The payload path runs west to east across the middle of the die and the header p
 
    * - Region
      - Contents
-   * - West strip, about 28 um
-     - Ingress port flops along the whole west edge, parser, write side of the header FIFO. They need
-       about 2,000 um2 at 60% density (estimate).
+   * - West strip
+     - Ingress port flops along the whole west edge, parser, write side of the header FIFO, west of the
+       payload columns.
    * - Payload columns
-     - The eight payload macros in two columns of four, back to back, about a fifth of the core width in
-       from the west (about 30 um), centred in the height below the north row. The west column's pins face
-       the ingress, the east column's face the aligner. Read data of the west column and write data of the
+     - The eight payload macros in two columns of four, back to back 0.27 um apart with 1.08 um between
+       macros in a column, a fifth of the core width in from its west edge (33.7 um on the first
+       floorplan) and centred in the height below the north row. The west column's pins face the
+       ingress, the east column's face the aligner. Read data of the west column and write data of the
        east column cross the macros on M5 to M7, which the macros leave free.
    * - North row
-     - The four snapshot and two datatype macros against the north edge, in three back-to-back pairs with
-       pins outward, so each channel between pairs serves two pin edges.
+     - The four snapshot macros and then the two datatype macros against the north edge of the core, in
+       three back-to-back pairs 0.27 um apart with pins outward, so each channel between pairs serves two
+       pin edges. Four channels of equal width, one at each end and two between pairs, share what the
+       row leaves of the core width.
    * - Below the north row
      - Dispatch, decoder and engines, between the payload columns and the walker.
    * - East half, middle
-     - Walker, aligner and the skid buffer. The W, AW and B port flops line the lower 75% of the east
+     - Walker, aligner and write master. The W, AW and B port registers line the lower 75% of the east
        edge.
    * - South-east quadrant
-     - Completion tracker and the three context macros in a row, pins facing west.
-   * - Completion output region
-     - The 129 completion output flops and their skid buffer are held by a region centred about 20 um in
-       from the east edge and about 40% of the way up, so both completion pin sites are within about
-       165 um. The upper quarter of the east edge carries no pin in A0.
+     - Completion tracker and the three context macros in a row from 60% of the core width and 12% of
+       its height, 6 um apart, pins facing west.
+   * - Completion port region
+     - An inclusive region from 55% to 95% of the core width and from 26% to 40% of its height holds the
+       completion port cells: the driver of every ``cpl_*`` output and the flop behind the reset gate of
+       ``cpl_valid``. On the first floorplan it spans about 95 to 162 um from the west edge and 68 to
+       104 um from the south edge, so the A0 pins are about 70 to 180 um away and the B0 pins about 100
+       to 270 um (estimate). The upper quarter of the east edge carries no pin in A0.
 
 No macro touches the west or east edge. Macro signal pins are all on the macro's left edge on M4, and each
-macro is oriented so that they face the logic they serve, with a channel for hold buffers. Macros obstruct
-M1 to M4 only.
+macro is oriented (R0 or MY) so that they face the logic they serve, with a channel for hold buffers.
+Macros obstruct M1 to M4 only, and standard-cell rows stop 1 um short of every macro.
 
-The north row takes 133.4 um of the core width. With the estimated core width of 157 um, four equal
-channels (two between pairs and one at each end) are about 5.9 um wide. The densest channel is the one
-between the last snapshot macro and the first datatype macro. It serves 138 snapshot inputs and 264
-datatype inputs, which at about five hold buffers of 0.058 um2 each need 117 um2. Spread along the 84 um
-channel at 60% density that is about 2.3 um, which fits beside the 1 um halo on each side with about
-1.6 um to spare (estimate). Below the datatype macros the channel widens, since they are 37 um shorter
-than the snapshot macros. If the placed design shows the channels short of that width or congested, the
-datatype pair moves below the snapshot row. The floorplan check in CI holds the channel widths, keep-outs
-and orientations.
+The north row takes 134.2 um of the core width, the gaps within pairs included. On the first floorplan's
+core width of 168.7 um the four channels are about 8.6 um wide. The densest channel is the one between
+the last snapshot macro and the first datatype macro. It serves 138 snapshot inputs and 264 datatype
+inputs, which at about five hold buffers of 0.058 um2 each need 117 um2. Spread along the 84 um channel
+at 60% density that is about 2.3 um, which fits beside the 1 um keep-out on each side with about 4.3 um
+to spare (estimate). Below the datatype macros the channel widens, since they are 37 um shorter than the
+snapshot macros. The floorplan check in CI requires at least 4 um wherever a macro's pin edge faces
+another macro, no cell inside a macro's 1 um keep-out, and R0 or MY orientation.
 
 Pins
 ----
 
 Pins are placed on M4 tracks (0.048 um pitch) on the west and east edges and on M5 tracks (0.048 um pitch)
-on the north and south edges. Each clock port is at the middle of its edge, with its reset beside the
-interface it serves.
+on the north and south edges. The ingress ports and ``rx_rst_n`` take the whole west edge, the host write
+ports and ``core_rst_n`` the lower 75% of the east edge, the completion ports the east half of the south
+edge and the test ports the north edge. ``rx_clk`` and ``core_clk`` are placed on M4 at the middle of the
+west and east edges, so each tree starts from the middle of its side. The floorplan check holds the pin
+sides, the free upper quarter of the east edge, the completion pins to the east half and each clock pin to
+within 2% of the middle of its edge.
 
-.. list-table:: Pin density (die 161 x 241.5 um, estimate)
+.. list-table:: Pin density (first floorplan, die 172.7 x 259.2 um)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -988,38 +998,38 @@ interface it serves.
      - Tracks per pin
    * - West, whole edge (ingress, ``rx_clk``, ``rx_rst_n``)
      - 645
-     - 241.5 um
-     - 2.67
-     - 0.374 um
-     - 7.8
+     - 259.2 um
+     - 2.49
+     - 0.402 um
+     - 8.4
    * - East, lower 75% (host write, ``core_clk``, ``core_rst_n``)
      - 672
-     - 181.1 um
-     - 3.71
-     - 0.270 um
-     - 5.6
+     - 194.4 um
+     - 3.46
+     - 0.289 um
+     - 6.0
    * - South, east half (completions, A0)
      - 130
-     - 80.5 um
-     - 1.61
-     - 0.619 um
-     - 12.9
+     - 86.3 um
+     - 1.51
+     - 0.664 um
+     - 13.8
    * - East, upper quarter (completions, B0)
      - 130
-     - 60.4 um
-     - 2.15
-     - 0.465 um
-     - 9.7
+     - 64.8 um
+     - 2.01
+     - 0.498 um
+     - 10.4
    * - North (test)
-     - 50
-     - 161 um
-     - 0.31
-     - 3.2 um
-     - 67
+     - 66
+     - 172.7 um
+     - 0.38
+     - 2.62 um
+     - 55
 
-The densest segment uses one M4 track in 5.6. The constant outputs (``host_awid``, ``host_awaddr[63:48]``,
-``host_awsize``, ``host_awburst``, ``scan_out`` before stitching) are driven by tie cells.
-
+The densest segment uses one M4 track in 6.0. The constant outputs (``host_awid``, ``host_awaddr[63:48]``,
+``host_awsize``, ``host_awburst``, ``cpl_data[127:124]``, ``scan_out`` before stitching) are driven by tie
+cells.
 
 Clock trees
 ===========
@@ -1030,48 +1040,91 @@ a double-width rule, and the macros' clock pins hang on the register tree rather
 tree. Flops and clock buffers are LVT. SLVT comes only from timing repair and, if the insertion cap needs
 it, from clock buffers chosen by name, and all of them count towards the 28% SLVT cap.
 
-The core tree serves about 6,500 flops (estimate) and the core clocks of all 17 macros. Its farthest sinks
-are the payload macros' read clocks and the north-west corner, about 250 um from the east-middle port. We
-expect about 300 ps of insertion at SS with a strong LVT tree on M5 (estimate), 50 ps under the cap. The
-rx tree serves about 2,000 flops and the payload macros' write clocks, most of them in the west third, so
-we expect about 200 ps (estimate). Useful skew buys little here, because port registers must stay near the
-mean arrival and the macro clock pins share the register tree.
+The core tree serves about 13,000 flops, among them the AW and W port banks behind their clock gates, and
+the core clocks of all 17 macros. Its farthest sinks are the payload macros' read clocks and the
+north-west corner, about 300 um (Manhattan) from the east-middle port. We expect about 320 ps of
+insertion at SS with a strong LVT tree on M5 (estimate), 30 ps under the cap. The rx tree serves about
+2,200 flops and the payload macros' write clocks, most of them in the west third, so we expect about
+200 ps (estimate). The flop counts are those of the first run's scan chains. Useful skew buys
+little here, because port registers must stay near the mean arrival and the macro clock pins share the
+register tree.
 
 
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 rails under the rows, straps on M5 to M7, and a mesh on M8 and M9 that carries no
-signal. In the mesh each rail has 1.6 um straps at a 16 um pitch on both layers, with VDD and VSS 1.6 um
-apart, which is below the 2.0 um maximum width of those layers. Macro supply pins (M4 bars) are tied in
-by M5 straps over each macro.
+The grid is built from the data below. Signals route on M2 to M7, and M8 and M9 carry only the supply.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Width
+     - Pitch
+     - Notes
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - VDD and VSS 0.072 um apart
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - VDD and VSS 0.096 um apart
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - VDD and VSS 0.544 um apart
+   * - M8, M9
+     - 1.6 um
+     - 16 um
+     - VDD and VSS 1.6 um apart, below the 2.0 um maximum width of those layers. The M9 straps are the
+       block's supply pins.
+
+The via arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 a cut
+pitch of 0.114 um, because the default arrays break the deck's via spacing rules. Macro supply pins (M4
+bars) are tied in by M5 straps over each macro, with a 1 um halo around it.
 
 The limit is 3% of the SS supply on each rail, 18.9 mV at 0.63 V, measured from the block's M9 feed points
 down to the cells. The drop from the package to those points belongs to the NIC's share of the budget.
 
 Current. The macros take 23.1 mW (four snapshot and two datatype macros at 2.0 mW, eight payload macros at
-1.2 mW and three context macros at 0.5 mW). We estimate about 30 mW for the standard cells at full rate,
-which gives about 53 mW, 84 mA at 0.63 V and 1.4 W/mm2 over the die (estimate until the workload's power is
-measured).
+1.2 mW and three context macros at 0.5 mW). We estimated about 30 mW for the planned 51,000 standard cells
+at full rate. Scaled to 75,000 to 80,000 cells that is about 45 mW, which gives about 68 mW, 108 mA at
+0.63 V and 1.6 W/mm2 over the die (estimate until the workload's power is measured).
 
 Feed points. We propose a bump pitch of 40 um for each rail, the VSS bumps offset from the VDD bumps by
 20 um in both directions, which puts 24 to 35 feed points of each rail on the die. A resistor-mesh
-estimate of the M8 and M9 straps at 0.4 ohm per square gives about 7 mV of drop with each bump feeding the
-straps under its pad, and about 11 mV with a single feed point per bump, which crowds the current. The
-layers below M8 add about 2.5 mV. The worst case is then about 13.5 mV of the 18.9 mV (estimate). At a
-50 um pitch the same estimate gives about 19 mV with single feed points, which leaves no margin, and a
-45 um pitch puts only 20 points of one rail on the die. The sign-off IR run is fed at these points, not
-along every strap, and that run checks the figure.
+estimate of the M8 and M9 straps at 0.4 ohm per square gives about 9 mV of drop with each bump feeding the
+straps under its pad, and about 14 mV with a single feed point per bump, which crowds the current. The
+layers below M8 add about 3 mV. The worst case is then about 17 mV of the 18.9 mV (estimate), so the
+margin is small and the sign-off IR run is the first place to look if the grid needs more. A 50 um pitch
+would exceed the limit. The sign-off IR run is fed at these points, not along every strap, and that run
+checks the figure.
 
 
 Test
 ====
 
-Scan flops replace every functional flop except the synchronizer flops. The 24 chains are stitched by
-placement after the flops are placed, never mix the two clock domains and hold at most about 600 flops
-each. With about 2,000 rx and 6,500 core flops (estimate) that is about 5 rx chains and 19 core chains of
-about 350 flops. No chain ends on a synchronizer's first stage. In ``shift`` mode ``test_mode`` bypasses
-the reset synchronizers and ``scan_en`` opens every clock gate. Both clock ports run at 10 ns.
+Scan flops replace every functional flop except the synchronizer flops. The swap is made on the database
+after synthesis: each ``DFFHQN`` becomes the ``SDFH`` of the same drive, which has the same D, CLK and QN
+pins and keeps the instance name, and its SE pin joins ``scan_en``. Synchronizer flops are found by
+structure and kept plain. A flop whose D comes, through buffers or inverters only, from a flop of the
+other clock or from an asynchronously cleared flop is a first stage, and the flop fed by a first stage is
+its second stage. The asynchronously cleared flops of the reset synchronizers stay plain as well.
+
+The block has 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``). Chains 0 to 3 hold the ``rx_clk`` flops
+and chains 4 to 31 the ``core_clk`` flops, so no chain mixes clocks, and each holds at most about 600
+flops. The chains are stitched in name order after synthesis and again by placement after the first
+global placement, each domain's flops taken in serpentine order of 10 um bands and cut into equal chains.
+In the first run of the integrated design 15,145 flops were swapped and 64 synchronizer flops kept plain,
+and the 2,171 rx flops made chains of at most 543 and the 12,974 core flops chains of at most 464 (run
+record *Integrated design through detailed placement*). In ``shift`` mode ``test_mode`` bypasses the
+reset synchronizers and ``scan_en`` opens every clock gate. Both clock ports run at 10 ns.
 
 
 B0 revision
@@ -1086,6 +1139,6 @@ B0 is a script on the routed A0 database. It moves the completion pins, rebuffer
 buffer or gate is added, removed, moved or resized and no flop changes clock leaf. Because every port is
 flopped at the edge and the completion flops are placed for both pin sites, the B0 port budgets under
 Timing budgets keep positive margins before any repair. We expect B0 to touch a few hundred instances
-(estimate), well under the 4% cap of about 2,040. B0 is proved equivalent to the A0 RTL, signed off under
+(estimate), well under the 4% cap of about 3,000. B0 is proved equivalent to the A0 RTL, signed off under
 its own configuration with the same limits and its own port budgets, and reports the instances it touched
 and the (empty) difference in clock buffers and gates.

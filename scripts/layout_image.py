@@ -1,4 +1,4 @@
-# Usage: klayout -zz -r scripts/layout_image.py -rd def=DESIGN.def -rd png=IMAGE.png
+# Usage: klayout -zz -r scripts/layout_image.py -rd def_file=DESIGN.def -rd png=IMAGE.png
 # Draws a placed or routed DEF with the kit's LEF views: macros, cells, pins and wires up to M7.
 import glob
 import os

@@ -9,11 +9,36 @@ from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tc
 
 ![Placed layout](doc/images/placed.png)
 
-LAYOUT_RUN_LINE
+*The placed layout of run r02 (commit `e1ee349`): snapshot and datatype macros along the north edge,
+the payload buffer's two columns on the west side, the context macros in the south-east and the
+completion port region above them; M8 and M9 are hidden.*
 
 ## Targets
 
-TARGETS_TABLE
+Figures are at SS (0.63 V, 100 C) with 5% derates, after detailed placement with estimated
+parasitics, from the run and commit named; `runs/runs.rst` has every run. Nothing has been routed
+yet, so no figure here is a sign-off figure, and the design is **not signed off**.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| `core_clk` setup | 0.943 ns, 28 ps uncertainty; placed WNS within 47 ps | -123.5 ps | r02, `e1ee349` |
+| `rx_clk` setup | 1.000 ns, 30 ps uncertainty; placed WNS within 50 ps | +123.5 ps | r02, `e1ee349` |
+| `shift` mode setup | 10 ns, both clocks | +513.6 ps | r02, `e1ee349` |
+| hold | 8 ps uncertainty, also at FF | +12.4 ps at SS only; FF not run | r02, `e1ee349` |
+| insertion delay | at most 350 ps | no clock tree yet | - |
+| port budgets (A0) | ingress 400/400, host 424 in / 377 out, completions 424 ps | in the SDC; timed only with ideal clocks | - |
+| outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1, 51.2% at the floorplan | r02, `e1ee349` |
+| SLVT share | at most 28% of cells | 0% (LVT flops and logic) | r02, `e1ee349` |
+| layers | signals M1 to M7, M8 and M9 power | top signal layer M7, mesh on M8/M9 (placed check) | r02, `e1ee349` |
+| static IR drop | at most 3% per rail | not run; about 17 mV of 18.9 mV estimated in the specification | estimate |
+| `bench_ingress_beats_per_kcycle` | at least 1,000 | 889 | bench, `e1ee349` |
+| `bench_write_beats_per_kcycle` | at least 1,000 | 1,000 | bench, `e1ee349` |
+| cells | planned 51,000 | 72,743 synthesized, 75,141 placed, `FF_ENGINES = 1` | r02, `e1ee349` |
+| scan chains | one clock each, about 600 flops at most | 32 chains, longest 543 | r02, `e1ee349` |
+| mutants | 85% of 30, 70% of 20 in control logic | 83% and 60% | CI, `8757d3d` |
+
+SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
+The design is one flat level: flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -46,4 +71,22 @@ A stage reruns when the content of its inputs changes; `build/` may be a link to
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of flow runs and a record of each run that decided something |
 
-STATUS_SECTION
+## Status
+
+Closed: the specification, interface and review table in `doc/`; the reference model and its cases;
+the two protocol models (`make model`, outside CI); the whole RTL at full size with the 17 macros;
+the self-checking testbench (twelve runs, all passing); both mode SDCs; the flow through detailed
+placement with scan replacement and stitching, floorplan, pins, region and power grid; the CI checks.
+
+Open, each with its figure above or in `tb/pending` and `signoff/pending`:
+- placed `core_clk` slack beyond the 47 ps target (tracker remaining-count update, fix in progress);
+- the ingress figure at 889 of 1,000: the engine path delivers a header about every 9.5 cycles
+  instead of 8;
+- mutants below both bars;
+- clock trees, routing, GDS, IR drop and the full sign-off run have not been made.
+
+`signoff` (version 1.6d on this machine) is the sign-off; this repository writes no check that it
+makes. The project's own scripts cover what it does not measure: `scripts/check_floorplan.tcl`
+(utilization, outline, pin sides and the free B0 segment, macros, keep-outs, SLVT share, layers, scan
+chains, the completion region) and `scripts/check_flow.tcl` (unconstrained endpoints, SDC names that
+match nothing, illegal macros, unconnected supplies). Each is seen to fail on a damaged input in CI.
