@@ -48,7 +48,10 @@ module dtu_byte_aligner
   input  logic                  beat_ready
 );
 
-  localparam int RETIRE_DEPTH  = 4;
+  // A retire entry lives from the packet's decision in dispatch until its last piece has passed, about
+  // 50 core cycles. Three-beat packets at the stream's full rate come every 3.2 core cycles, so that is
+  // 16 packets, and a shallower queue holds dispatch back below the rate of the engines.
+  localparam int RETIRE_DEPTH  = 16;
   localparam int COARSE_BYTES  = 71;                // 64 lanes plus the fine shift of up to 7
 
   // WRITTEN BEATS
@@ -631,10 +634,11 @@ module dtu_byte_aligner
   // entering the window are free, and the whole packet once its last piece has entered.
   logic [RETIRE_DEPTH-1:0]                 retire_skip;
   logic [RETIRE_DEPTH-1:0][BEAT_PTR_W-1:0] retire_end;
-  logic [1:0]                              retire_write_index;
-  logic [1:0]                              retire_read_index;
-  logic [2:0]                              retire_count;
-  logic [2:0]                              retire_count_next;
+  logic [3:0]                              retire_write_index;
+  logic [RETIRE_DEPTH-1:0]                 retire_read_select;   // one-hot, for a short head read
+  logic [4:0]                              retire_count;
+  logic [4:0]                              retire_count_pushed;
+  logic [4:0]                              retire_count_next;
   logic                                    retire_push;
   logic                                    retire_pop;
   logic                                    head_skip;
@@ -644,13 +648,22 @@ module dtu_byte_aligner
   logic [3:0]                              packets_done;
 
   assign retire_push = retire_valid && retire_ready;
-  assign head_skip = retire_skip[retire_read_index];
-  assign head_free_end = retire_end[retire_read_index];
-  assign retire_pop = retire_count != 3'd0 && !flush_stop
+
+  always_comb begin
+    head_skip = 1'b0;
+    head_free_end = '0;
+    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+      head_skip = head_skip | (retire_read_select[i] & retire_skip[i]);
+      head_free_end = head_free_end | ({BEAT_PTR_W{retire_read_select[i]}} & retire_end[i]);
+    end
+  end
+
+  assign retire_pop = retire_count != 5'd0 && !flush_stop
                       && (head_skip ? head_written : packets_done != 4'd0);
-  assign head_partial = retire_count != 3'd0 && !flush_stop && !head_skip
+  assign head_partial = retire_count != 5'd0 && !flush_stop && !head_skip
                         && packets_done == 4'd0 && select_advance;
-  assign retire_count_next = retire_count + 3'(retire_push) - 3'(retire_pop);
+  assign retire_count_pushed = retire_count + 5'(retire_push);
+  assign retire_count_next = retire_pop ? retire_count_pushed - 5'd1 : retire_count_pushed;
 
   always_ff @(posedge core_clk) begin
     if (retire_push) begin
@@ -662,17 +675,20 @@ module dtu_byte_aligner
   always_ff @(posedge core_clk) begin
     if (!core_srst_n || flush_clear) begin
       retire_write_index <= '0;
-      retire_read_index <= '0;
+      retire_read_select <= RETIRE_DEPTH'(1);
       retire_count <= '0;
       retire_ready <= 1'b0;
       head_written <= 1'b0;
       packets_done <= '0;
     end else begin
-      retire_write_index <= retire_write_index + 2'(retire_push);
-      retire_read_index <= retire_read_index + 2'(retire_pop);
+      retire_write_index <= retire_write_index + 4'(retire_push);
+      if (retire_pop) begin
+        retire_read_select <= {retire_read_select[RETIRE_DEPTH-2:0], retire_read_select[RETIRE_DEPTH-1]};
+      end
       retire_count <= retire_count_next;
-      retire_ready <= !flush_stop && retire_count_next != 3'(RETIRE_DEPTH);
-      head_written <= retire_count != 3'd0 && !retire_pop
+      // A pop always leaves room, so it comes last, after the count.
+      retire_ready <= !flush_stop && (retire_pop || retire_count_pushed != 5'(RETIRE_DEPTH));
+      head_written <= retire_count != 5'd0 && !retire_pop
                       && BEAT_PTR_W'(head_free_end - free_ptr) <= written_count;
       packets_done <= packets_done + 4'(select_advance && select_packet_last)
                       - 4'(retire_pop && !head_skip);

@@ -90,7 +90,7 @@ module dtu_ff_engine
   assign level_busy = |level_valid;
   assign running = fetched_valid | level_busy;
   assign stall = result_valid & level_valid[LEVELS-1];
-  assign boundary = (phase == 3'd0) & running & ~stall;
+  assign boundary = (phase == 3'd0) & running & ~stall & (fetched_valid | ~header_valid);
   assign stepping = (phase != 3'd0) & (level_busy | (phase == 3'd1));
   assign advance = boundary | stepping;
   assign base_load = stepping & (phase == 3'd2);
@@ -98,7 +98,9 @@ module dtu_ff_engine
 
   // Every level moves on at a boundary, which comes every eight edges while work remains. The edge
   // after a boundary always steps, to finish the products of the headers that moved on. An empty
-  // pipeline then parks at phase 0, so a header reaching an idle engine starts at once.
+  // pipeline then parks at phase 0, so a header reaching an idle engine starts at once. A boundary
+  // also waits for the memory data of a header already taken, so a header that comes a cycle or two
+  // late costs those cycles and not a whole turn of eight.
   always_ff @(posedge clk) begin
     if (!srst_n || flush_clear) begin
       header_valid <= 1'b0;
