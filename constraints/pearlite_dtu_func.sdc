@@ -40,8 +40,8 @@ set_output_delay {*}$core_outside -max 424 [get_ports {cpl_data[*] cpl_valid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {cpl_data[*] cpl_valid}]
 
 # SCAN PORTS
-# Chains 0 to 3 hold rx flops and the rest core flops. Scan data moves only in shift mode, so in
-# functional mode the chain ends simply get the full cycle.
+# Chains 0 to 3 hold rx flops and the rest core flops. Scan data moves only in shift mode; in
+# functional mode the chain ends take the host port's budget.
 set rx_scan_in_names {}
 set rx_scan_out_names {}
 set core_scan_in_names {}
@@ -55,11 +55,11 @@ set rx_scan_in [get_ports $rx_scan_in_names]
 set rx_scan_out [get_ports $rx_scan_out_names]
 set core_scan_in [get_ports $core_scan_in_names]
 set core_scan_out [get_ports $core_scan_out_names]
-set_input_delay {*}$rx_outside -max 0 $rx_scan_in
+set_input_delay {*}$rx_outside -max 377 $rx_scan_in
 set_input_delay {*}$rx_outside -min 0 $rx_scan_in
-set_output_delay {*}$rx_outside -max 0 $rx_scan_out
+set_output_delay {*}$rx_outside -max 377 $rx_scan_out
 set_output_delay {*}$rx_outside -min 0 $rx_scan_out
-set_input_delay {*}$core_outside -max 0 $core_scan_in
+set_input_delay {*}$core_outside -max 377 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 377 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out

@@ -35,6 +35,13 @@ name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.v"]
 
 # SCAN
+# Scan data moves only in shift mode; in func mode the chain ends get the host port's budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
