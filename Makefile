@@ -69,10 +69,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CHECKS
-check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl $< | tee $(BUILD)/check_floorplan.log
+check-floorplan: $(RESULTS)/3_place.odb
+	scripts/openroad_script.sh scripts/check_floorplan.tcl placed $<
 
-early: $(RESULTS)/3_3_place_gp.odb
+early: $(RESULTS)/3_place.odb
 	signoff run signoff/pearlite_dtu.toml --early $<
 
 # VERIFICATION
