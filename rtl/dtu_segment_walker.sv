@@ -286,7 +286,22 @@ module dtu_segment_walker
   logic [POS_W-1:0]      step_position;
   levels_t               step_next_levels;
 
-  assign step_beat = piece_addr[ADDR_W-1:6] + 1'b1;
+  // The 42-bit beat step is split into three 14-bit increments chosen by the carries below them, so
+  // the step does not ripple through all 42 bits in the loop.
+  logic [13:0]           beat_low;
+  logic [13:0]           beat_middle;
+  logic [13:0]           beat_high;
+  logic                  carry_low;
+  logic                  carry_middle;
+
+  assign beat_low = piece_addr[19:6];
+  assign beat_middle = piece_addr[33:20];
+  assign beat_high = piece_addr[47:34];
+  assign carry_low = &beat_low;
+  assign carry_middle = carry_low & (&beat_middle);
+  assign step_beat[13:0] = beat_low + 1'b1;
+  assign step_beat[27:14] = carry_low ? beat_middle + 1'b1 : beat_middle;
+  assign step_beat[41:28] = carry_middle ? beat_high + 1'b1 : beat_high;
   assign step_length = after_margin[PLEN_W] ? after_segment : constants.block_length;
   assign step_end = PLEN_W'(next_block_addr[5:0]) + step_length;
   assign step_position = beat_position + POS_W'(segment_end) - POS_W'(next_block_addr[5:0]);
