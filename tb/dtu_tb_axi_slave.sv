@@ -107,8 +107,13 @@ module dtu_tb_axi_slave (
   endfunction
 
   function automatic void set_error_response(inout burst_t burst);
+    int range;
+    range = int'(burst.error_range);
     burst.response = 2'd2;
-    if (rotate_error_kinds) begin
+    if (error_range_given[range]) begin
+      burst.response = error_range_bresp[range];
+      burst.response_id = error_range_bid[range];
+    end else if (rotate_error_kinds) begin
       case (burst.sequence_number % 3)
         1: burst.response = 2'd3;
         2: begin
@@ -133,6 +138,7 @@ module dtu_tb_axi_slave (
     logic [7:0] owner;
     logic [511:0] byte_mask;
     bit end_of_burst;
+    int range;
     longint key;
     key = next_w_burst;
     burst = bursts[key];
@@ -176,8 +182,11 @@ module dtu_tb_axi_slave (
       for (int h = 0; h < 64; h++) begin
         if (strobe[h]) begin
           line_data[8*h +: 8] = data[8*h +: 8];
-          if (in_error_range(line_addr + longint'(h), line_addr + longint'(h)))
+          range = error_range_of(line_addr + longint'(h));
+          if (range >= 0 && !burst.error) begin
             burst.error = 1;
+            burst.error_range = 8'(range);
+          end
         end
       end
       host_memory_data[line_addr] = line_data;

@@ -50,7 +50,8 @@ package dtu_tb_pkg;
   typedef enum int {
     STALL_NONE,      // ready always high, or valid whenever data is there
     STALL_SINGLE,    // one-cycle stalls swept over beat positions
-    STALL_RANDOM     // random stalls with occasional long ones
+    STALL_RANDOM,    // random stalls with occasional long ones
+    STALL_SLOW       // rx only: long gaps between the beats of a packet
   } stall_mode_t;
 
   typedef enum int {
@@ -117,6 +118,9 @@ package dtu_tb_pkg;
   logic [127:0]    expected_completions [$];
   logic [63:0]     error_range_low [$];
   logic [63:0]     error_range_high [$];
+  bit              error_range_given [$];  // the case gives the response for the range
+  logic [1:0]      error_range_bresp [$];
+  logic [3:0]      error_range_bid [$];
 
   // INSTANCES OF POSTED MESSAGES
   logic [4:0]      instance_msg [$];
@@ -135,6 +139,7 @@ package dtu_tb_pkg;
     logic [7:0]   beats_seen;
     logic         complete;         // every W beat seen
     logic         error;            // answered with an error
+    logic [7:0]   error_range;      // first error range that the burst writes
     logic [1:0]   response;
     logic [3:0]   response_id;
     logic [31:0]  owners;           // messages that alone own a byte written by the burst
@@ -408,8 +413,13 @@ package dtu_tb_pkg;
     string line;
     logic [63:0] low;
     logic [63:0] high;
+    logic [63:0] bresp;
+    logic [63:0] bid;
     error_range_low.delete();
     error_range_high.delete();
+    error_range_given.delete();
+    error_range_bresp.delete();
+    error_range_bid.delete();
     fd = open_case_file("slverr.hex", 0);
     if (fd == 0)
       return;
@@ -421,13 +431,22 @@ package dtu_tb_pkg;
       line = clean_line(line);
       if (blank(line))
         continue;
-      count = $sscanf(line, "%h %h", low, high);
-      if (count != 2) begin
-        report_error("slverr.hex: expected LO HI");
+      count = $sscanf(line, "%h %h %h %h", low, high, bresp, bid);
+      if (count != 4)
+        count = $sscanf(line, "%h %h", low, high);
+      if (count != 2 && count != 4) begin
+        report_error("slverr.hex: expected LO HI, or LO HI BRESP BID");
+        continue;
+      end
+      if (count == 4 && bresp == 0 && bid == 0) begin
+        report_error("slverr.hex: a range answered with OKAY and bid 0 is no error");
         continue;
       end
       error_range_low.push_back(low);
       error_range_high.push_back(high);
+      error_range_given.push_back(count == 4);
+      error_range_bresp.push_back(bresp[1:0]);
+      error_range_bid.push_back(bid[3:0]);
     end
     $fclose(fd);
   endfunction
@@ -729,12 +748,13 @@ package dtu_tb_pkg;
     return bursts.size() == 0 && early_w_data.size() == 0;
   endfunction
 
-  function automatic bit in_error_range(longint unsigned low, longint unsigned high);
+  // Index of the first error range that holds the byte, -1 when none.
+  function automatic int error_range_of(longint unsigned addr);
     foreach (error_range_low[i]) begin
-      if (low <= longint'(error_range_high[i]) && high >= longint'(error_range_low[i]))
-        return 1;
+      if (addr <= longint'(error_range_high[i]) && addr >= longint'(error_range_low[i]))
+        return i;
     end
-    return 0;
+    return -1;
   endfunction
 
   // CASE LOADING

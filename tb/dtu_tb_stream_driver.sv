@@ -132,6 +132,11 @@ module dtu_tb_stream_driver (
         else if (random_percent(25))
           gap_left = random_range(1, 3);
       end
+      STALL_SLOW: begin
+        // the header goes ahead and the core waits for each later beat
+        if (beat_index > 0)
+          gap_left = random_range(8, 48);
+      end
       default: gap_left = 0;
     endcase
   endfunction

@@ -16,6 +16,7 @@ module pearlite_dtu_tb;
   longint rx_cycle;
   longint core_cycle;
   longint core_period_ps;
+  longint rx_rise_ps;       // time of the last rising rx_clk edge
   bit     resetting;
 
   // PORTS OF THE BLOCK
@@ -44,7 +45,7 @@ module pearlite_dtu_tb;
   logic [127:0] cpl_data;
   logic         cpl_valid;
   logic         cpl_ready;
-  logic [23:0]  scan_out;
+  logic [31:0]  scan_out;
 
   pearlite_dtu dut (
     .rx_clk       (rx_clk),
@@ -78,7 +79,7 @@ module pearlite_dtu_tb;
     .cpl_ready    (cpl_ready),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (24'd0),
+    .scan_in      (32'd0),
     .scan_out     (scan_out)
   );
 
@@ -169,8 +170,10 @@ module pearlite_dtu_tb;
   initial begin
     rx_clk = 1'b0;
     rx_cycle = 0;
+    rx_rise_ps = RX_FIRST_EDGE_PS;
     #(real'(RX_FIRST_EDGE_PS) * 1.0ps);
     forever begin
+      rx_rise_ps = longint'($rtoi(now_ns() * 1000.0 + 0.5));
       rx_clk = 1'b1;
       #(rx_period_ns / 2.0 * 1.0ns);
       rx_clk = 1'b0;
@@ -213,7 +216,7 @@ module pearlite_dtu_tb;
     longint now_ps;
     forever begin
       now_ps = longint'($rtoi(now_ns() * 1000.0 + 0.5));
-      if (!near_edge(now_ps, RX_FIRST_EDGE_PS, longint'($rtoi(rx_period_ns * 1000.0 + 0.5)))
+      if (!near_edge(now_ps, rx_rise_ps, longint'($rtoi(rx_period_ns * 1000.0 + 0.5)))
           && !near_edge(now_ps, CORE_FIRST_EDGE_PS, core_period_ps))
         break;
       #7ps;
@@ -303,6 +306,8 @@ module pearlite_dtu_tb;
     logic        second_rx;       // and a second one during the flush
     logic        second_core;
     logic [7:0]  second_delay;
+    logic [1:0]  second_quarter;  // and quarters of an rx cycle
+    logic [11:0] rx_period_ps;    // 0 for the specified 1,000 ps
     logic [3:0]  measure;
   } pass_t;
 
@@ -400,6 +405,7 @@ module pearlite_dtu_tb;
     longint w_mark;
     int trigger;
     errors_before = errors;
+    rx_period_ns = pass.rx_period_ps == 0 ? 1.0 : real'(pass.rx_period_ps) / 1000.0;
     apply_pass(pass);
     load_case(name);
     if (errors > errors_before) begin
@@ -460,7 +466,7 @@ module pearlite_dtu_tb;
         end
         begin
           if (pass.second_rx || pass.second_core) begin
-            #((real'(pass.second_delay) * rx_period_ns + 0.25) * 1.0ns);
+            #(((real'(pass.second_delay) + real'(pass.second_quarter) / 4.0) * rx_period_ns + 0.25) * 1.0ns);
             pulse_resets(pass.second_rx, pass.second_core);
           end
         end
@@ -588,6 +594,25 @@ module pearlite_dtu_tb;
           pass.second_core = 0;
           add_pass("reset_phases", $sformatf("core reset, rx reset %0d cycles later", delay), pass);
         end
+
+        // A core reset in quarter-cycle steps over the flush of a first reset, with rx_clk slowed to
+        // 1.6 ns. The clocks are asynchronous, and with the slower rx side the flush's done level is
+        // still on its way back when the second reset ends, so the core must wait for it to fall.
+        pass.second_rx = 0;
+        pass.second_core = 1;
+        pass.rx_period_ps = 12'd1600;
+        for (int step = 0; step < 64; step++) begin
+          pass.second_delay = 8'(step / 4);
+          pass.second_quarter = 2'(step % 4);
+          pass.reset_rx = 1;
+          pass.reset_core = 0;
+          add_pass("reset_phases", $sformatf("rx_clk 1.6 ns: rx reset, core reset %0d.%0d cycles later",
+                                             step / 4, 25 * (step % 4)), pass);
+          pass.reset_rx = 0;
+          pass.reset_core = 1;
+          add_pass("reset_phases", $sformatf("rx_clk 1.6 ns: core reset, core reset %0d.%0d cycles later",
+                                             step / 4, 25 * (step % 4)), pass);
+        end
       end
       "responses": begin
         pass = quiet_pass();
@@ -617,7 +642,20 @@ module pearlite_dtu_tb;
         pass.rotate_errors = 1;
         add_pass("host_errors", "host errors", pass);
       end
-      "ordering", "malformed", "datatypes": begin
+      "datatypes": begin
+        // Beats of a packet come far apart, so the aligner must wait for each one in the buffer.
+        pass = quiet_pass();
+        pass.rx_stall = 4'(STALL_SLOW);
+        add_pass("datatypes", "datatypes, slow stream", pass);
+        add_pass("datatypes", "datatypes", quiet_pass());
+      end
+      "malformed": begin
+        add_pass("malformed", "malformed", quiet_pass());
+        pass = quiet_pass();
+        pass.cpl_stall = 4'(STALL_RANDOM);
+        add_pass("message_ids", "every message ID, completions stalled", pass);
+      end
+      "ordering": begin
         add_pass(test_name, test_name, quiet_pass());
       end
       default: report_error({"unknown test ", test_name});
