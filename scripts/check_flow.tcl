@@ -52,6 +52,9 @@ foreach log [concat [list $sdc_log] $logs] {
     lappend unmatched "missing log $log"
     continue
   }
+  if {[file extension $log] eq ".sdc"} {
+    continue
+  }
   set handle [open $log]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {STA-\d+\] .*'[^']+' not found} $line]} {
@@ -60,6 +63,24 @@ foreach log [concat [list $sdc_log] $logs] {
   }
   close $handle
 }
+# The flow writes its own SDC between stages: an exception there that kept only a clock as its start
+# point has lost its endpoints and would cover every path from that clock.
+set blankets {}
+foreach log $logs {
+  if {[file extension $log] ne ".sdc" || ![file exists $log]} {
+    continue
+  }
+  set handle [open $log]
+  set text [string map [list "\\\n" " "] [read $handle]]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_(max_delay|false_path|multicycle_path)} $line] && ![regexp -- {-to|-through} $line] && [regexp -- {-from \[get_clocks} $line]} {
+      lappend blankets [string range [string trim $line] 0 80]
+    }
+  }
+}
+report_item flow_sdc_exceptions [expr {[llength $blankets] == 0}] "[llength $blankets] exceptions from a clock with no endpoint [lrange $blankets 0 1]"
+
 report_item sdc_matches [expr {[llength $unmatched] == 0}] "[llength $unmatched] unmatched [lrange $unmatched 0 2]"
 
 # UNCONSTRAINED ENDPOINTS

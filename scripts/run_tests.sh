@@ -67,7 +67,7 @@ else
 fi
 
 # PLACED DESIGN
-check flow_constraints scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_place.odb" constraints/pearlite_dtu_func.sdc "$FLOW_LOGS/2_1_floorplan.log" "$FLOW_LOGS/3_3_place_gp.log" "$FLOW_LOGS/3_4_place_resized.log"
+check flow_constraints scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_place.odb" constraints/pearlite_dtu_func.sdc "$FLOW_LOGS/2_1_floorplan.log" "$FLOW_LOGS/3_3_place_gp.log" "$FLOW_LOGS/3_4_place_resized.log" "$RESULTS/3_place.sdc"
 check floorplan_utilization scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan "$RESULTS/2_1_floorplan.odb"
 check floorplan_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/3_place.odb"
 check floorplan_check_fails_on_bad_pin floorplan_selftest

@@ -7,9 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
+# The region is sized for its 260 or so cells: the placer keeps other cells out of it.
 set region_box [list \
-  [expr {$core_x0 + 0.55 * $core_width}] [expr {$core_y0 + 0.26 * $core_height}] \
-  [expr {$core_x0 + 0.95 * $core_width}] [expr {$core_y0 + 0.40 * $core_height}]]
+  [expr {$core_x0 + 0.62 * $core_width}] [expr {$core_y0 + 0.30 * $core_height}] \
+  [expr {$core_x0 + 0.88 * $core_width}] [expr {$core_y0 + 0.36 * $core_height}]]
 
 set region [odb::dbRegion_create $block completion_port]
 $region setRegionType INCLUSIVE

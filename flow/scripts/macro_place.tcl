@@ -75,9 +75,11 @@ foreach {west east} $payload {
 }
 
 # CONTEXT MEMORY
-# A row in the south-east quadrant beside the completion tracker, pins facing west.
+# A row in the south-east quadrant beside the completion tracker, pins facing west. The gaps are wide
+# enough that every one holds an M5 strap of each supply past the grid's halo, so the short rows
+# between the macros are fed.
 set context_width 6.08
-set context_pitch [expr {$context_width + 6.0}]
+set context_pitch [expr {$context_width + 10.0}]
 set x [expr {$core_x0 + 0.6 * $core_width}]
 set y [expr {$core_y0 + 0.12 * $core_height}]
 foreach name $contexts {
