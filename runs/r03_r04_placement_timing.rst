@@ -42,6 +42,6 @@ func, SS, core_clk setup WNS / TNS    -100.3 ps / -12.1 ns    -101.5 ps / -0.63 
 func, SS, rx_clk setup WNS            +125.0 ps               +114.9 ps
 func, SS, hold WNS                    +12.4 ps                +12.5 ps
 shift, SS, setup WNS                  +497.0 ps               +475.2 ps
-placed cells                          not counted             74,257, SLVT 0%
-die                                   not read                172.9 x 259.5 um
+placed cells                          74,363, SLVT 0%         74,257, SLVT 0%
+die                                   172.5 x 258.9 um        172.9 x 259.5 um
 ====================================  ======================  ======================

@@ -2,15 +2,18 @@ Flow runs
 =========
 
 Every figure is at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainty, timed
-after placement with estimated parasitics unless the stage says otherwise. WNS and TNS are setup
-slack on ``core_clk`` in ``func`` mode; ``rx_clk`` and ``shift`` are in each record.
+after detailed placement with estimated parasitics and the committed SDC. WNS and TNS are setup
+slack on ``core_clk`` in ``func`` mode; ``rx_clk``, hold and ``shift`` are in each record. Hold is
+read at SS only. Area is the core area; cells are placed standard cells without taps and fill.
+r01 used placeholder control units and is not the design's timing. No run has reached the clock
+tree or routing, so overflow and DRC were not measured.
 
-=====  ==========  ===========  ========  =========  =======  ========  =====  =========  ===========  ========================================
-run    commit      stage        WNS ps    TNS ns     hold ps  overflow  DRC    area um2   cells        record
-=====  ==========  ===========  ========  =========  =======  ========  =====  =========  ===========  ========================================
-r01    9d6ca6c     placement    -101.6    n/a        +12.4    not run   not    42,038     68,383       ``r01_trial_placement.rst``
-r02    e1ee349     placement    -123.5    -27.3      +12.4    not run   not    42,970     75,141       ``r02_integrated_placement.rst``
-=====  ==========  ===========  ========  =========  =======  ========  =====  =========  ===========  ========================================
-
-Area is the core area; cells are placed standard cells without taps and fill. r01 used placeholder
-control units and is not the design's timing.
+===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
+run  commit   stage      WNS ps  TNS ns  hold ps  overflow  DRC      area um2  cells   record
+===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
+r01  9d6ca6c  placement  -101.6  n/a     +12.4    not run   not run  42,038    68,383  r01_trial_placement.rst
+r02  e1ee349  placement  -123.5  -27.3   +12.4    not run   not run  42,970    75,141  r02_integrated_placement.rst
+r03  8757d3d  placement  -100.3  -12.1   +12.4    not run   not run  42,883    74,363  r03_r04_placement_timing.rst
+r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  74,257  r03_r04_placement_timing.rst
+r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647  r05_walker_step.rst
+===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
