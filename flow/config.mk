@@ -23,9 +23,7 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND   = slang
 export ASAP7_USE_VT         = LVT RVT
-# ABC sees no wires, derates or setup; a target three quarters of the period keeps it from
-# ripple structures that meet the clock only on paper (the walker's 42-bit beat step in run r03).
-export ABC_CLOCK_PERIOD_IN_PS = 700
+export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE       =
 export REMOVE_ABC_BUFFERS   = 1
 export SYNTH_HIERARCHICAL   = 0

@@ -2,8 +2,9 @@ Runs r03 and r04: tracker fix, then ABC's target
 ================================================
 
 Two placement runs of the integrated design after the tracker's subtrahend moved a cycle earlier.
-r03 is commit ``8757d3d`` built from a clean clone by the CI script; r04 is commit ``1abefe0`` with
-ABC mapping for 700 ps instead of 943 ps. Both are timed at SS with placement parasitics.
+r03 is commit ``8757d3d`` built from a clean clone by the CI script; r04 is commit ``1abefe0``, which
+adds the 16-entry retire queue, the engine's boundary change and an ABC delay target of 700 ps
+instead of 943 ps. Both are timed at SS with placement parasitics.
 
 What the tools said
 -------------------
@@ -26,9 +27,10 @@ Diagnosis and fixes
 -------------------
 
 - The tracker's remaining-count paths, 287 endpoints beyond the target in r02, are gone in r03.
-- ABC sees no wires, derates or setup, so a 943 ps target let it keep ripple structures. At 700 ps
-  the total negative slack fell from 12.1 ns to 0.63 ns, for 134 more cells (72,877 synthesized), but
-  the beat step kept its chain and its 101 ps.
+- The total negative slack fell from 12.1 ns to 0.63 ns and the beat step kept its chain and its
+  101 ps. The ABC target played no part: the flow's speed script takes no delay target, and a later
+  synthesis at 550 ps gave exactly the same 72,611 cells as at 700 ps. The target is back at the
+  period; the change in slack comes from the RTL changes and the placement.
 - The beat step is now three 14-bit increments selected by the carries below them (commit
   ``5d636da``); run r05 measures it.
 
