@@ -16,4 +16,5 @@ r02  e1ee349  placement  -123.5  -27.3   +12.4    not run   not run  42,970    7
 r03  8757d3d  placement  -100.3  -12.1   +12.4    not run   not run  42,883    74,363  r03_r04_placement_timing.rst
 r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  74,257  r03_r04_placement_timing.rst
 r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647  r05_walker_step.rst
+r06  1b4d188  placement  -80.5   -13.9   +12.4    not run   not run  43,043    75,391  r06_ci_placement.rst
 ===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================

@@ -9,7 +9,7 @@ from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tc
 
 ![Placed layout](doc/images/placed.png)
 
-*The placed layout of run r05 (commit `5d636da`): snapshot and datatype macros along the north edge,
+*The placed layout of run r06 (commit `1b4d188`): snapshot and datatype macros along the north edge,
 the payload buffer's two columns on the west side, the context macros in the south-east and the
 completion port region above them; M8 and M9 are hidden.*
 
@@ -21,20 +21,20 @@ yet, so no figure here is a sign-off figure, and the design is **not signed off*
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup | 0.943 ns, 28 ps uncertainty; placed WNS within 47 ps | -109.8 ps (TNS -19.9 ns) | r05, `5d636da` |
-| `rx_clk` setup | 1.000 ns, 30 ps uncertainty; placed WNS within 50 ps | +118.6 ps | r05, `5d636da` |
-| `shift` mode setup | 10 ns, both clocks | +518.8 ps | r05, `5d636da` |
-| hold | 8 ps uncertainty, also at FF | +12.4 ps at SS only; FF not run | r05, `5d636da` |
+| `core_clk` setup | 0.943 ns, 28 ps uncertainty; placed WNS within 47 ps | -80.5 ps (TNS -13.9 ns) | r06, `1b4d188` |
+| `rx_clk` setup | 1.000 ns, 30 ps uncertainty; placed WNS within 50 ps | +91.0 ps | r06, `1b4d188` |
+| `shift` mode setup | 10 ns, both clocks | +483.4 ps | r06, `1b4d188` |
+| hold | 8 ps uncertainty, also at FF | +12.4 ps at SS only; FF not run | r06, `1b4d188` |
 | insertion delay | at most 350 ps | no clock tree yet | - |
 | port budgets (A0) | ingress 400/400, host 424 in / 377 out, completions 424 ps | in the SDC; timed only with ideal clocks | - |
-| outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (172.8 x 259.4 um), 51.1% at the floorplan | r05, `5d636da` |
-| SLVT share | at most 28% of cells | 0% (LVT flops and logic) | r05, `5d636da` |
-| layers | signals M1 to M7, M8 and M9 power | top signal layer M7, mesh on M8/M9 (placed check) | r05, `5d636da` |
+| outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (172.8 x 259.4 um), 51.1% at the floorplan | r06, `1b4d188` |
+| SLVT share | at most 28% of cells | 0% (LVT flops and logic) | r06, `1b4d188` |
+| layers | signals M1 to M7, M8 and M9 power | top signal layer M7, mesh on M8/M9 (placed check) | r06, `1b4d188` |
 | static IR drop | at most 3% per rail | not run; about 17 mV of 18.9 mV estimated in the specification | estimate |
 | `bench_ingress_beats_per_kcycle` | at least 1,000 | 1,000 | bench, `e3642ff` |
 | `bench_write_beats_per_kcycle` | at least 1,000 | 1,000 | bench, `e3642ff` |
-| cells | planned 51,000 | 72,611 synthesized, 75,647 placed, `FF_ENGINES = 1` | r05, `5d636da` |
-| scan chains | one clock each, about 600 flops at most | 32 chains, longest 543 | r05, `5d636da` |
+| cells | planned 51,000 | 72,611 synthesized, 75,391 placed, `FF_ENGINES = 1` | r06, `1b4d188` |
+| scan chains | one clock each, about 600 flops at most | 32 chains, longest 543 | r06, `1b4d188` |
 | mutants | 85% of 30, 70% of 20 in control logic | 93% (28) and 90% (18) | signoff `--only mutants`, `e3642ff` |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
@@ -79,9 +79,9 @@ the self-checking testbench (twelve runs, all passing); both mode SDCs; the flow
 placement with scan replacement and stitching, floorplan, pins, region and power grid; the CI checks.
 
 Open, each with its figure above or in `tb/pending` and `signoff/pending`:
-- placed `core_clk` slack is -109.8 ps against the 47 ps target: the remaining paths are single-cycle
-  48-bit adds (the walker's next block address, the engine's accumulator) that ABC maps with long
-  carry chains; `rx_clk` and `shift` meet their targets;
+- placed `core_clk` slack is -80.5 ps against the 47 ps target: the remaining paths are single-cycle
+  48-bit adds (the walker's next block address, the decoder's increment, the engine's accumulator)
+  mapped with long carry chains; `rx_clk` and `shift` meet their targets;
 - clock trees, routing, GDS, IR drop, coverage and the whole sign-off run have not been made, so
   `signoff/pending` holds nothing yet: the first whole run will list each miss there;
 - the deliberate fault of the review's R7 (`tests/faults/slow_walker.patch`) was run by hand
