@@ -95,7 +95,7 @@ var
   flushing:   boolean;
   flushes:    0..FLUSHES;
 
--- HELPERS
+-- SHARED FUNCTIONS
 
 procedure push_stream(p: packet_t);
 begin

@@ -148,7 +148,7 @@ var
   fstate:     fstate_t;
   flushes:    0..FLUSHES;
 
--- HELPERS
+-- SHARED FUNCTIONS
 
 function positive(m: msg_t): boolean;
 begin
