@@ -30,6 +30,10 @@ so its SDC carries the crossing bounds as written.
 Diagnosis
 ---------
 
+The flow's post-placement timing repair (``repair_timing`` in ``3_6_place_repair_timing``, 12 threads)
+was tried on this database as an experiment outside the flow's stages. It printed no iteration past
+its first line in 15 minutes and was stopped, so it gives no figure.
+
 Every path beyond the 47 ps target is a one-cycle 48-bit add: the walker's next block address, the
 decoder's inc3, the engine's accumulator. They are left for the next RTL change (a faster adder
 mapping, or each add split across the cycle before it).
