@@ -13,6 +13,7 @@ LOGS           := $(FLOW_WORK)/logs/asap7/pearlite_dtu/base
 RTL_FILES      := $(shell cat flow/rtl_files.txt)
 SDC_FILES      := $(wildcard constraints/*.sdc)
 FLOW_CONFIG    := flow/config.mk
+BACKEND_CONFIG := flow/backend.mk
 
 # The platform sets its own list. DFFHQx4 has no scan twin; RVT cells are loaded only because the
 # port driver of the specification is one.
@@ -24,7 +25,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: image test all synth floorplan place global-place check-floorplan early bench model cases lint clean FORCE
+# The stages after placement read the backend settings, which include the others.
+ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
 
 all: place
 
@@ -38,12 +46,17 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/rtl_files.txt $(FLOW_CONFIG) $(SDC_FILES)
-FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(wildcard flow/scripts/*.tcl)
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(addprefix flow/scripts/,floorplan_post.tcl io_constraints.tcl \
+	macro_place.tcl pdn.tcl place_post_detail.tcl place_post_skip_io.tcl scan_lib.tcl synth_post.tcl)
 PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES)
+CTS_INPUTS       := $(BACKEND_CONFIG) $(SDC_FILES) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_INPUTS     := $(BACKEND_CONFIG)
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -67,6 +80,34 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CLOCK TREES
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+
+# GLOBAL AND DETAILED ROUTING
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS_BACKEND) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FILL, FINAL VIEWS AND GDS
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS_BACKEND) do-gds
 
 # CHECKS
 check-floorplan: $(RESULTS)/3_place.odb

@@ -25,6 +25,9 @@ export SYNTH_HDL_FRONTEND   = slang
 export ASAP7_USE_VT         = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE       =
+# The flow's area script maps for delay (map -B 0.9 after choices): at synthesis it gave +22 ps
+# worst slack on core_clk against -81 ps with the speed script, at 0.5% less area.
+export ABC_AREA             = 1
 export REMOVE_ABC_BUFFERS   = 1
 export SYNTH_HIERARCHICAL   = 0
 

@@ -29,7 +29,7 @@ check() {
 }
 
 function_checks() {
-  signoff run signoff/pearlite_dtu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+  signoff run signoff/pearlite_dtu.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 }
 
 flow_to_placement() {
