@@ -17,4 +17,5 @@ r03  8757d3d  placement  -100.3  -12.1   +12.4    not run   not run  42,883    7
 r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  74,257  r03_r04_placement_timing.rst
 r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647  r05_walker_step.rst
 r06  1b4d188  placement  -80.5   -13.9   +12.4    not run   not run  43,043    75,391  r06_ci_placement.rst
+r07  8c99c11  placement  -21.0   -0.59   +12.5    not run   not run  42,855    78,211  r07_area_script.rst
 ===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
