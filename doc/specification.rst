@@ -611,7 +611,8 @@ the rx domain, is applied, and it clears on the rising edge of the command as se
      - ``done`` follows ``cmd`` to 0.
    * - IDLE
      - On seeing ``done = 0``, resumes.
-     - Resumes once neither reset, ``rx_req``, ``cmd`` nor ``done`` is seen, and ``rx_tready`` may rise.
+     - Resumes four rx cycles after neither reset, ``rx_req``, ``cmd`` nor ``done`` is seen, and
+       ``rx_tready`` may rise.
 
 A burst counts as issued once its AW has been committed to the AW port register. AXI4 requires the AW to
 stay until accepted, and the host expects ``awlen + 1`` beats, so the beats not yet sent go out with zero
@@ -622,13 +623,17 @@ completion consumer, no fixed reset length could cover it, which is why the flus
 release.
 
 ``rx_tready`` is low from the assertion of either reset until the handshake ends: ``rx_req`` holds it low
-up to the rx clear, and ``cmd`` and ``done`` as seen in the rx domain hold it low after that. Because
+up to the rx clear, and ``cmd`` and ``done`` as seen in the rx domain hold it low after that. The rx side
+then holds the stop four cycles more: the core clears the free and read pointers as ``cmd`` falls, and
+their cleared values need the two synchronizer flops, the pointer decode and the space flags, four rx
+edges, to reach ``rx_tready``. Without that hold the ready flop could sample space flags that still
+came from the pointers before the flush (a four-state gate simulation showed it unknown for one cycle). Because
 ``rx_req`` is set for as long as a reset is applied, a flush that clears during a long reset is followed
 by another, so the last flush always ends after the release.
 
 After the drain, the handshake makes four synchronizer crossings (``cmd`` up, ``done`` up, ``cmd`` down,
-``done`` down), each two to three cycles of the receiving clock, so it ends about 12 to 16 ns after the
-drain (estimate). The testbench runs each reset alone and both together at the minimum length, from a
+``done`` down), each two to three cycles of the receiving clock, and the four-cycle hold follows, so
+``rx_tready`` can rise about 16 to 20 ns after the drain (estimate). The testbench runs each reset alone and both together at the minimum length, from a
 random start state, in each cycle of a transfer between the clocks and in mid-traffic.
 
 At power-up both resets are applied with every flop at a random value. The core FSM resets into STOP,

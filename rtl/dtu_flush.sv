@@ -82,7 +82,17 @@ module dtu_flush (
     rx_req <= !rx_srst_n || !rx_core_srst_n || (rx_req && !rx_flush_clear);
   end
 
+  // SETTLING
+  // The core clears its pointers as the command falls. Their new values pass the synchronizer,
+  // the pointer decode and the space flags before the stream may start again, so the stop is held
+  // four rx edges past the handshake.
+  logic [3:0] settle;
+
+  always_ff @(posedge rx_clk) begin
+    settle <= {settle[2:0], done};
+  end
+
   assign rx_flush_clear = cmd_seen && !done;
-  assign rx_flush_stop  = rx_req || cmd_seen || done || !rx_srst_n || !rx_core_srst_n;
+  assign rx_flush_stop  = rx_req || cmd_seen || done || (|settle) || !rx_srst_n || !rx_core_srst_n;
 
 endmodule
