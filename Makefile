@@ -32,7 +32,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
+.PHONY: signoff bumps project-checks image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
 
 all: place
 
@@ -115,6 +115,26 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/pearlite_dtu.toml --early $<
+
+# IR FEED POINTS
+# The package bumps follow the grid, which the floorplan stage builds.
+bumps: $(RESULTS)/2_floorplan.odb
+	scripts/openroad_script.sh scripts/bump_sources.tcl $< signoff/pearlite_dtu_bumps.toml
+
+# SIGN-OFF
+# From a clean checkout: the level to GDS, the whole sign-off run, then the project's own scripts.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+
+signoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/pearlite_dtu.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
+		echo $$? > $(BUILD)/signoff/full.status
+	scripts/project_checks.sh; echo $$? > $(BUILD)/signoff/project.status
+	@tail -n 1 $(BUILD)/signoff/full.log
+	@test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(BUILD)/signoff/project.status)" = 0
+
+project-checks: $(RESULTS)/6_final.gds
+	scripts/project_checks.sh
 
 # VERIFICATION
 bench:

@@ -1,4 +1,4 @@
-include = "signoff/pearlite_dtu.limits.toml"
+include = ["signoff/pearlite_dtu.limits.toml", "signoff/pearlite_dtu_bumps.toml"]
 design = "design.json"
 patience = 4
 
