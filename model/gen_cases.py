@@ -379,13 +379,36 @@ def datatypes():
         else:
             _, msg, offset, size = item
             case.data(messages[msg], offset, size)
+
+    # HOST ADDRESS CARRIES
+    # Sent after the rest of the stream, so that the messages above keep their packets.
+    crossings = [
+        (21, 12, Datatype.from_strides(700, (3, 1, 1), (1 << 20, 0, 0)), 0x0000_000f_fea0, 2100,
+         [(0, 300), (300, 400), (700, 500), (1200, 250), (1450, 650)],
+         "700-byte blocks at a 1 MiB stride, each across a 1 MiB boundary inside a packet"),
+        (23, 13, contiguous(3000), 0x0003_ffff_fe08, 3000, [(0, 400), (400, 300), (700, 2300)],
+         "one 3000-byte block across 2^34; the 300-byte packet at 400 crosses it"),
+    ]
+    pending = []
+    for msg, index, datatype, base, length, pieces, _ in crossings:
+        case.datatype(index, datatype)
+        messages[msg] = case.post(msg, index, datatype, base, length)
+        case.snapshots(messages[msg])
+        pending += [(msg, offset, size) for offset, size in pieces]
+    rng.shuffle(pending)
+    for msg, offset, size in pending:
+        case.data(messages[msg], offset, size)
+    layouts += crossings
+
     summary = [
-        "Datatypes of one, two and three levels: blocks of 1, 2, 4, 24, 40, 64, 100, 200, 512, 1050",
-        "and 2000 bytes, aligned and unaligned, zero and negative strides, counts of one and counts",
-        "over 1024. Packets of 1 to 4096 bytes arrive out of order and interleaved across messages,",
-        "some across 16 KiB snapshot boundaries and 4 KiB host pages. Posts and snapshot writes of",
-        "later messages arrive between data packets of earlier ones. Reserved header bits and",
-        "rx_tuser of later beats carry random values. Message IDs are 16 to 31.",
+        "Datatypes of one, two and three levels: blocks of 1, 2, 4, 24, 40, 64, 100, 200, 512, 700,",
+        "1050, 2000 and 3000 bytes, aligned and unaligned, zero and negative strides, counts of one and",
+        "counts over 1024. Packets of 1 to 4096 bytes arrive out of order and interleaved across",
+        "messages, some across 16 KiB snapshot boundaries and 4 KiB host pages. Posts and snapshot",
+        "writes of later messages arrive between data packets of earlier ones. Reserved header bits",
+        "and rx_tuser of later beats carry random values. Message IDs are 16 to 31. The stream ends",
+        "with messages 21 and 23, whose blocks cross 1 MiB and 2^34-byte host boundaries inside a",
+        "packet.",
         "",
     ] + ["message %d: %s" % (layout[0], layout[6]) for layout in layouts]
     return case.finish(summary, len(layouts))
@@ -646,6 +669,20 @@ def responses():
     second = case.post(6, 2, narrow, 0x0000_7900_0000, 1024)
     case.snapshots(first)
     case.snapshots(second)
+
+    # a 1 KiB packet that is written, then 24 one-beat packets that are dropped
+    held = case.post(7, 2, narrow, 0x0000_7a00_0000, 1024)
+    short = case.post(8, 2, narrow, 0x0000_7b00_0000, 256)
+    case.snapshots(held)
+    case.snapshots(short)
+    unposted = HostMessage(20, 2, narrow, 0x0000_7c00_0000, 2048, rng.randbytes(2048), 0)
+    case.data(held, 0, 1024)
+    for number in range(24):
+        if number % 3 == 2:
+            case.data(short, 256 + 64 * (number // 3), 64)
+        else:
+            case.data(unposted, 64 * number, 64)
+
     alone = [("data", first, offset, 64) for offset in range(0, 4096, 64)]
     rng.shuffle(alone)
     rest = [("data", first, offset, 64) for offset in range(4096, 6144, 64)]
@@ -653,11 +690,16 @@ def responses():
     for item in alone + [item for pair in zip(rest, other) for item in pair]:
         case.send(item)
     summary = [
-        "One-beat packets: 64 packets of 64 bytes of message 5 in a row (out of order), then",
+        "The stream opens with one 1 KiB packet of message 7, which is written, and then 24 one-beat",
+        "packets that are all dropped: 16 of message 20, which is never posted (not counted), and 8",
+        "of message 8 beyond its posted 256 bytes (status 4; the first four are counted and complete",
+        "the message, the rest are not counted). With host_wready held low from the first W beat,",
+        "every dropped packet arrives while the written packet is still waiting for the host.",
+        "Then one-beat packets: 64 packets of 64 bytes of message 5 in a row (out of order), then",
         "64-byte packets of message 5 alternating with 32-byte packets of message 6. Every packet is",
         "one single-beat burst, so write responses for one message can arrive in consecutive cycles.",
     ]
-    return case.finish(summary, 2)
+    return case.finish(summary, 4)
 
 
 def host_errors():

@@ -17,6 +17,9 @@ module dtu_tb_axi_slave (
 );
   import dtu_tb_pkg::*;
 
+  localparam int LONG_STALL_CYCLES = 600;
+  localparam int LONG_OPEN_CYCLES = 200;    // ready high between long stalls
+
   bit  aw_stalled;
   int  aw_long_stall;
   bit  w_stalled;
@@ -27,6 +30,9 @@ module dtu_tb_axi_slave (
   int  w_sweep;
   int  w_stall_hits [64];
   int  aw_stall_hits;
+  int  w_open_left;
+  int  long_stalls;
+  longint first_stall_beats;       // stream beats taken by the end of the first long stall
 
   initial begin
     host_awready = 1'b0;
@@ -40,6 +46,9 @@ module dtu_tb_axi_slave (
     w_target_valid = 0;
     w_sweep = 0;
     aw_stall_hits = 0;
+    w_open_left = 0;
+    long_stalls = 0;
+    first_stall_beats = 0;
     foreach (w_stall_hits[i])
       w_stall_hits[i] = 0;
   end
@@ -314,6 +323,26 @@ module dtu_tb_axi_slave (
           host_wready <= 1'b0;
         end else begin
           host_wready <= random_percent(60);
+        end
+      end
+      STALL_LONG: begin
+        if (w_long_stall > 0) begin
+          w_long_stall--;
+          host_wready <= 1'b0;
+          if (w_long_stall == 0) begin
+            w_open_left = LONG_OPEN_CYCLES;
+            if (long_stalls == 1)
+              first_stall_beats = longint'(accepted_beat_cycle.size());
+          end
+        end else if (w_open_left > 0) begin
+          w_open_left--;
+          host_wready <= 1'b1;
+        end else if (host_wvalid) begin
+          w_long_stall = LONG_STALL_CYCLES;
+          long_stalls++;
+          host_wready <= 1'b0;
+        end else begin
+          host_wready <= 1'b1;
         end
       end
       default: host_wready <= 1'b1;

@@ -51,7 +51,8 @@ package dtu_tb_pkg;
     STALL_NONE,      // ready always high, or valid whenever data is there
     STALL_SINGLE,    // one-cycle stalls swept over beat positions
     STALL_RANDOM,    // random stalls with occasional long ones
-    STALL_SLOW       // rx only: long gaps between the beats of a packet
+    STALL_SLOW,      // rx only: long gaps between the beats of a packet
+    STALL_LONG       // W only: ready held low for a long stretch from a beat offered
   } stall_mode_t;
 
   typedef enum int {

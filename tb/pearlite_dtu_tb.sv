@@ -282,7 +282,8 @@ module pearlite_dtu_tb;
     MEASURE_WRITE,
     MEASURE_UNALIGNED,
     MEASURE_STALL_COVERAGE,
-    MEASURE_RESPONSE_ROWS
+    MEASURE_RESPONSE_ROWS,
+    MEASURE_LONG_STALL
   } measure_t;
 
   typedef struct packed {
@@ -500,6 +501,14 @@ module pearlite_dtu_tb;
         if (u_response.longest_row < 2)
           report_error("no back-to-back write responses were given");
       end
+      MEASURE_LONG_STALL: begin
+        $display("LONG STALLS %0d, %0d stream beats taken by the end of the first", u_host.long_stalls,
+                 u_host.first_stall_beats);
+        // The case opens with 50 beats: configuration, one written packet and 24 dropped ones. All
+        // of them must be taken while the host still holds the written packet's first W beat.
+        if (u_host.long_stalls == 0 || u_host.first_stall_beats < 50)
+          report_error("the opening packets of the case were not all taken during the first long W stall");
+      end
       default: ;
     endcase
   endtask
@@ -629,6 +638,10 @@ module pearlite_dtu_tb;
         pass.b_stall = 4'(STALL_RANDOM);
         pass.measure = 4'(MEASURE_NONE);
         add_pass("responses", "responses at random", pass);
+        pass = quiet_pass();
+        pass.w_stall = 4'(STALL_LONG);
+        pass.measure = 4'(MEASURE_LONG_STALL);
+        add_pass("responses", "host_wready held low for long stretches", pass);
       end
       "unaligned_rate": begin
         pass = quiet_pass();
