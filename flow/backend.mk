@@ -2,6 +2,10 @@
 # The stages after placement read this file, so a change here reruns only them.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# The flow's metrics reports take minutes a stage at this size (its power report most); the
+# project's own scripts and sign-off give the figures.
+export SKIP_REPORT_METRICS  = 1
+
 # CLOCK TREE
 export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl

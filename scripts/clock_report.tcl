@@ -15,6 +15,8 @@ foreach lib [concat [glob $lib_dir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner_tag}_*.
 read_db $database
 if {$spef eq "none"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # as in the flow: the tree is routed on M5 and above
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $spef
@@ -22,6 +24,8 @@ if {$spef eq "none"} {
 set ::clock_tree_built 1
 read_sdc constraints/pearlite_dtu_func.sdc
 set_propagated_clock [all_clocks]
+# Arrivals exist once the timer has run.
+sta::worst_slack_cmd max
 
 proc rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -29,27 +33,51 @@ proc rise_arrival {pin} {
   if {$path eq "NULL"} {
     return ""
   }
-  return [$path arrival]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Clock pins of the SRAM macros that a clock reaches
+proc macro_clock_pins {clock} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name {clk wclk rclk} {
+      set pin [get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/$name"]
+      if {[llength $pin] && [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
 }
 
 # Clock pins of registers and macros whose data pins connect to a port, directly or through logic
-proc port_register_pins {clock} {
+proc port_register_pins {} {
   set instances {}
-  foreach pin [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
-    dict set instances [get_full_name [get_cells -of_objects $pin]] 1
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] == 0} {
+      dict set instances [get_full_name [get_cells -of_objects $pin]] 1
+    }
   }
-  foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    dict set instances [get_full_name [get_cells -of_objects $pin]] 1
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port] == 0} {
+      dict set instances [get_full_name [get_cells -of_objects $pin]] 1
+    }
   }
   set pins {}
   foreach name [dict keys $instances] {
-    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock_pin==1"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock==1"] {
       lappend pins $pin
     }
   }
   return $pins
 }
 
+set port_pins [port_register_pins]
 set failures 0
 foreach clock {core_clk rx_clk} {
   set period [get_property [get_clocks $clock] period]
@@ -59,6 +87,13 @@ foreach clock {core_clk rx_clk} {
     set arrival [rise_arrival $pin]
     if {$arrival ne ""} {
       dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  set macro_arrivals {}
+  foreach pin [macro_clock_pins $clock] {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} {
+      dict set macro_arrivals [get_full_name $pin] $arrival
     }
   }
   set count [dict size $arrivals]
@@ -81,9 +116,15 @@ foreach clock {core_clk rx_clk} {
     puts "FAIL $corner $clock: insertion $high ps over $limit ps"
     incr failures
   }
+  foreach {name arrival} $macro_arrivals {
+    puts [format "RESULT corner %s clock %s macro %s arrival_ps %.1f offset_ps %+.1f" $corner $clock $name $arrival [expr {$arrival - $mean}]]
+  }
+  set ranked [lsort -real -stride 2 -index 1 $arrivals]
+  puts "earliest registers: [lrange $ranked 0 5]"
+  puts "latest registers: [lrange $ranked end-5 end]"
   set worst 0.0
   set worst_pin none
-  foreach pin [port_register_pins $clock] {
+  foreach pin $port_pins {
     set name [get_full_name $pin]
     if {![dict exists $arrivals $name]} {
       continue

@@ -1,6 +1,7 @@
 # MACRO CLOCK PINS ONTO THE REGISTER TREE
-# Each macro clock pin joins the net of the nearest leaf buffer of its own clock, so the SRAMs are
-# clocked with the registers around them.
+# Each macro clock pin joins the input net of the nearest leaf buffer of its own clock: the SRAMs are
+# clocked a buffer ahead of the registers around them, which leaves their inputs the 50 ps hold
+# time that the macros ask for, while their outputs (about 240 ps after the clock) have hold to spare.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -55,7 +56,7 @@ foreach leaf $leaves {
   if {$output eq "" || $input eq ""} {
     continue
   }
-  lappend leaf_roots [list $leaf $output [clock_root_of $input]]
+  lappend leaf_roots [list $leaf $input [clock_root_of $input]]
 }
 
 foreach entry $::macro_clock_pins {
@@ -71,14 +72,14 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_distance 0
   foreach candidate $leaf_roots {
-    lassign $candidate leaf output root
+    lassign $candidate leaf input root
     if {$root ne $root_name} {
       continue
     }
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $output
+      set best $input
       set best_distance $distance
     }
   }
