@@ -14,7 +14,8 @@ set_io_pin_constraint -region bottom:$south_middle-* -pin_names [get_ports {cpl_
 set_io_pin_constraint -region top:* -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
 
 # CLOCK PORTS
-# Each clock enters at the middle of its edge, so both trees start from the centre of their side.
-set pin_size {0.024 0.144}
+# Each clock enters at the middle of its edge, so both trees start from the centre of their side. The
+# pin has the shape of the other M4 pins: along its track, so the router finds an access point.
+set pin_size {0.084 0.024}
 place_pin -pin_name rx_clk -layer M4 -location [list [lindex $die 0] [expr {[lindex $die 1] + 0.5 * $die_height}]] -pin_size $pin_size -force_to_die_boundary
 place_pin -pin_name core_clk -layer M4 -location [list [lindex $die 2] [expr {[lindex $die 1] + 0.5 * $die_height}]] -pin_size $pin_size -force_to_die_boundary
