@@ -15,6 +15,10 @@ export PROJECT_SDC          = $(PROJECT_ROOT)/constraints/pearlite_dtu_func.sdc
 export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
+# ROUTING
+# The kit's technology LEF has no antenna rules and no diode cell; the flow's repair stopped on that.
+export SKIP_ANTENNA_REPAIR  = 1
+
 # FINAL REPORT
 # Sign-off analyses the drop from the package bumps; the flow's own analysis from every strap is left out.
 export PWR_NETS_VOLTAGES    =

@@ -119,6 +119,15 @@ foreach clock {core_clk rx_clk} {
   foreach {name arrival} $macro_arrivals {
     puts [format "RESULT corner %s clock %s macro %s arrival_ps %.1f offset_ps %+.1f" $corner $clock $name $arrival [expr {$arrival - $mean}]]
   }
+  set register_values {}
+  dict for {name arrival} $arrivals {
+    if {![dict exists $macro_arrivals $name]} {
+      lappend register_values $arrival
+    }
+  }
+  puts [format "RESULT corner %s clock %s registers %d insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" \
+    $corner $clock [llength $register_values] [tcl::mathfunc::min {*}$register_values] \
+    [tcl::mathfunc::max {*}$register_values] [expr {[tcl::mathfunc::max {*}$register_values] - [tcl::mathfunc::min {*}$register_values]}]]
   set ranked [lsort -real -stride 2 -index 1 $arrivals]
   puts "earliest registers: [lrange $ranked 0 5]"
   puts "latest registers: [lrange $ranked end-5 end]"

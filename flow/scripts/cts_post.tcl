@@ -1,13 +1,28 @@
-# MACRO CLOCK PINS ONTO THE REGISTER TREE
-# Each macro clock pin joins the input net of the nearest leaf buffer of its own clock: the SRAMs are
-# clocked a buffer ahead of the registers around them, which leaves their inputs the 50 ps hold
-# time that the macros ask for, while their outputs (about 240 ps after the clock) have hold to spare.
+# MACRO CLOCK BUFFERS
+# Each SRAM clock pin gets a buffer of its own beside the macro, driven from the net two levels above
+# the nearest leaf buffer of its clock, through a cluster buffer where the macros lie far from it. The
+# SRAMs are then clocked about a buffer ahead of the registers around them, which leaves their inputs
+# the 50 ps hold time that the macros ask for, while their outputs (about 240 ps after the clock) have
+# hold to spare. Hung on a tree net directly, the macros' pins and wires loaded it to 214 fF and slowed
+# its leaves by 500 ps.
 set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match "clkbuf_leaf_*" [$inst getName]]} {
-    lappend leaves $inst
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
   }
+  return ""
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Root clock that a clock net is driven from, through the tree's buffers only
@@ -16,49 +31,30 @@ proc clock_root_of {net} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
+    set driver [driver_inst $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::env(CTS_BUF_LIST)} {
       return ""
     }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+    set net [input_net $driver]
+    if {$net eq ""} {
       return ""
     }
-    set net $input
   }
   return ""
 }
 
-set leaf_roots {}
-foreach leaf $leaves {
-  set output ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output [$iterm getNet]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_leaf_*" [$inst getName]]} {
+    set input [input_net $inst]
+    if {$input ne ""} {
+      lappend leaves [list $inst $input [clock_root_of $input]]
     }
   }
-  set input ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set input [$iterm getNet]
-    }
-  }
-  if {$output eq "" || $input eq ""} {
-    continue
-  }
-  lappend leaf_roots [list $leaf $input [clock_root_of $input]]
 }
 
+# Each pin's source net, two levels above the nearest leaf buffer of its clock
+set groups {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   set inst [$block findInst $inst_name]
@@ -71,7 +67,7 @@ foreach entry $::macro_clock_pins {
   }
   set best ""
   set best_distance 0
-  foreach candidate $leaf_roots {
+  foreach candidate $leaves {
     lassign $candidate leaf input root
     if {$root ne $root_name} {
       continue
@@ -86,9 +82,72 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     error "cts_post: no leaf buffer of $root_name for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts "cts_post: $inst_name/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um away"
+  set source $best
+  set parent [driver_inst $best]
+  if {$parent ne "" && [[$parent getMaster] getName] in $::env(CTS_BUF_LIST)} {
+    set source [input_net $parent]
+  }
+  dict lappend groups [$source getName] [list $iterm $x $y]
 }
+
+# A group of pins spread more than 30 um from its source's driver gets one cluster buffer at its
+# centre, so the tree net takes one load instead of a wire to every macro.
+set dbu [$block getDbUnitsPerMicron]
+set cluster_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+proc add_clock_buffer {block master name net_name x y input} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set index 0
+set cluster 0
+dict for {source_name pins} $groups {
+  set source [$block findNet $source_name]
+  lassign [[driver_inst $source] getLocation] dx dy
+  set far 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign $pin iterm x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set feed $source
+  if {$far > 30 * $dbu} {
+    # The cluster buffer and its wire cost about two tree levels, so it starts two levels higher.
+    set cluster_source $source
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [driver_inst $cluster_source]
+      if {$driver eq "" || [[$driver getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+        break
+      }
+      set cluster_source [input_net $driver]
+    }
+    set count [llength $pins]
+    set feed [add_clock_buffer $block $cluster_master "clkbuf_macro_cluster_$cluster" "clknet_macro_cluster_$cluster" \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $cluster_source]
+    puts "cts_post: cluster $cluster of $count macro clock pins from [$cluster_source getName], [expr {$far / $dbu}] um spread"
+    incr cluster
+  }
+  foreach pin $pins {
+    lassign $pin iterm x y
+    set net [add_clock_buffer $block $pin_master "clkbuf_macro_$index" "clknet_macro_$index" $x $y $feed]
+    $iterm connect $net
+    puts "cts_post: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_macro_$index from [$feed getName]"
+    incr index
+  }
+}
+global_connect
+detailed_placement
 
 # TREE WIRES
 # A wider rule on the tree's trunk and branch nets. The kit's width table allows no double width on
@@ -117,6 +176,8 @@ puts "cts_post: $wide trunk and branch nets on the wide rule"
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+# The flow repairs with scan enable free, so that the scan paths of the shift mode get hold repair too.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -24,3 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: [llength $::macro_clock_pins] macro clock pins taken off the clock nets"
+
+# TEST NETS
+# scan_en and test_mode are held by case analysis in both modes, so the flow's repair after placement
+# passes them by, and scan_en reaches every scan flop and clock gate (about 15,300 pins). Released from
+# the case analysis, they are buffered like any other net. The SDC is sourced again after the tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
