@@ -172,31 +172,23 @@ module dtu_completion_tracker
   end
 
   // U STAGE
-  // A dropped packet counts when its message is active with bytes left. One subtractor serves a counted
-  // drop and also takes a response to the same message in the same cycle; the other serves responses.
-  // Without that sum the two updates of one message in one cycle would lose one.
+  // A dropped packet counts when its message is active with bytes left. Its subtrahend also takes a
+  // response to the same message in the same cycle; without that sum the two updates of one message
+  // in one cycle would lose one.
   logic                  u_active;
   logic                  u_positive;
   logic                  u_status_ok;
-  logic                  counted;
+  logic                  drop_counts;          // the U stage holds a drop, counted if its message allows
   logic                  set_error;
-  logic [REMAIN_W-1:0]   u_remaining;
-  logic [REMAIN_W-1:0]   d_remaining;
   logic [OUTST_W-1:0]    u_outstanding;
   logic [OUTST_W-1:0]    d_outstanding;
-  logic [REMAIN_W-1:0]   u_remaining_next;
-  logic [REMAIN_W-1:0]   d_remaining_next;
   logic [OUTST_W-1:0]    u_outstanding_next;
   logic [OUTST_W-1:0]    d_outstanding_next;
 
   always_comb begin
-    u_remaining = '0;
-    d_remaining = '0;
     u_outstanding = '0;
     d_outstanding = '0;
     for (int m = 0; m < MSGS; m++) begin
-      u_remaining = u_remaining | ({REMAIN_W{u_hit[m]}} & remaining[m]);
-      d_remaining = d_remaining | ({REMAIN_W{d_hit[m]}} & remaining[m]);
       u_outstanding = u_outstanding | ({OUTST_W{u_hit[m]}} & outstanding[m]);
       d_outstanding = d_outstanding | ({OUTST_W{d_hit[m]}} & outstanding[m]);
     end
@@ -205,18 +197,9 @@ module dtu_completion_tracker
   assign u_active = |(u_hit & active);
   assign u_positive = |(u_hit & ~exhausted);
   assign u_status_ok = |(u_hit & status_ok);
-  assign counted = u_valid & ~u_accept & ~u_marker & u_active & u_positive;
+  assign drop_counts = u_valid & ~u_accept & ~u_marker;
   assign set_error = u_valid & u_active & u_status_ok & (u_marker | (u_beyond & u_positive));
 
-  // remaining - n <= 0 is remaining + ~n < 0, a sign that needs only the carries, so the flag is ready
-  // with the difference.
-  logic [REMAIN_W-1:0]   u_below;
-  logic [REMAIN_W-1:0]   d_below;
-
-  assign u_remaining_next = u_remaining - REMAIN_W'(u_subtrahend);
-  assign d_remaining_next = d_remaining - REMAIN_W'(d_length);
-  assign u_below = u_remaining + ~REMAIN_W'(u_subtrahend);
-  assign d_below = d_remaining + ~REMAIN_W'(d_length);
   assign u_outstanding_next = u_outstanding + 1'b1;
   assign d_outstanding_next = d_outstanding - 1'b1;
 
@@ -319,6 +302,15 @@ module dtu_completion_tracker
       end
     end
 
+    // COUNT UPDATE
+    // Each message subtracts on its own, so an update does not wait for a selection among the 32
+    // counts. A counted drop takes the U stage's subtrahend; otherwise a response takes its length.
+    logic                  counted;
+    logic [REMAIN_W-1:0]   remaining_next;
+
+    assign counted = u_hit[m] & drop_counts & active[m] & ~exhausted[m];
+    assign remaining_next = remaining[m] - (counted ? REMAIN_W'(u_subtrahend) : REMAIN_W'(d_length));
+
     // A flush sets an active message back to its full length: every packet will be sent again. It
     // clears only once every finished message has completed, so an active length is not zero then.
     always_ff @(posedge core_clk) begin
@@ -328,12 +320,9 @@ module dtu_completion_tracker
       end else if (flush_clear && active[m]) begin
         remaining[m] <= {1'b0, length[m]};
         exhausted[m] <= 1'b0;
-      end else if (u_hit[m] && counted) begin
-        remaining[m] <= u_remaining_next;
-        exhausted[m] <= u_below[REMAIN_W-1];
-      end else if (decrement) begin
-        remaining[m] <= d_remaining_next;
-        exhausted[m] <= d_below[REMAIN_W-1];
+      end else if (counted || decrement) begin
+        remaining[m] <= remaining_next;
+        exhausted[m] <= remaining_next[REMAIN_W-1] || (remaining_next == '0);
       end
     end
 
