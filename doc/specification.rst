@@ -1054,6 +1054,30 @@ insertion at SS with a strong LVT tree on M5 (estimate), 30 ps under the cap. Th
 little here, because port registers must stay near the mean arrival and the macro clock pins share the
 register tree.
 
+How the tree is built. The flow's tree builder would put the SRAMs on a macro tree of their own,
+balanced only coarsely against the registers. Before the tree is built, the project's hook takes the 28
+macro clock pins off the clock nets; after it, each pin gets an LVT buffer of its own beside the macro,
+fed from the tree net two levels above the nearest leaf buffer of its clock. Pins spread more than 30 um
+from that net's driver share a cluster buffer at their centre, fed two levels higher still, so that a
+tree net takes one load rather than a wire to every macro. The macros are then clocked a little ahead of
+the registers around them: their inputs need 50 ps of hold, and their outputs, about 240 ps after the
+clock at SS, have hold to spare. Two trials showed why: macros hung on the nearest leaf net, up to 75 um
+away, were clocked up to 120 ps late and took 12,443 hold buffers; hung directly on tree nets, their pins
+and wires loaded one net to 214 fF and slowed its leaves by 500 ps.
+
+The kit's width table allows no double width on M5 to M7 (0.024 um and then 0.120 um on M5, 0.032 um
+and then 0.160 um on M6 and M7), so the wide rule for the tree's trunk and branch nets uses the next legal
+width (0.120, 0.160 and 0.160 um) with double spacing. Leaf nets keep the default rule. Both trees route
+on M5 to M7, and their wires are estimated with M5's resistance and capacitance while the tree is built
+and repaired, instead of the platform's mean over all layers.
+
+After the tree, the SDC is sourced again with the tree marked as built, so the port budgets count from
+the real mean arrival, and setup and hold are repaired with a hold margin of 10 ps at the slow and fast
+corners. The flow's repair after the tree is left out in favour of this one. ``scan_en`` and
+``test_mode``, held by case analysis in both modes, are released before the tree and buffered like any
+other net (``scan_en`` reaches about 15,300 pins), and ``scan_en`` stays free during the repair, so the
+shift mode's scan paths get hold repair too.
+
 
 Power grid and IR drop
 ======================
@@ -1130,6 +1154,24 @@ In the first run of the integrated design 15,145 flops were swapped and 64 synch
 and the 2,171 rx flops made chains of at most 543 and the 12,974 core flops chains of at most 464 (run
 record *Integrated design through detailed placement*). In ``shift`` mode ``test_mode`` bypasses the
 reset synchronizers and ``scan_en`` opens every clock gate. Both clock ports run at 10 ns.
+
+Two gate-level simulations check the final netlist, with cell models built at run time from the kit's
+Liberty files and the project's own models of the macros and the clock gate. The scan-shift simulation
+traces every chain from its ``scan_in`` pin through SI pins, QN outputs, buffers and inverters to its
+``scan_out`` pin, then shifts a random pattern longer than the chain through each of the 32 chains in
+``shift`` mode and compares what comes out, with the traced polarity. It fails on a mismatch, a broken,
+forked or mixed-clock chain, a scan flop on no chain, or an unread result. It runs both clocks in phase
+with no delays, so it checks connection, order and polarity, not the timing of the chains or the
+capture cycle. The four-state simulation starts every flop and memory unknown, applies both resets for
+the minimum length with both clocks running and the inputs idle, and fails if any of the five handshake
+outputs is unknown in the 500 cycles after release. The macro models ignore a write or read whose
+enables are unknown, so that simulation cannot see an unknown memory control, and the Liberty-derived
+flop models capture on a clock edge to or from an unknown value, which is optimistic on gated clocks
+before reset.
+
+Coverage is measured over all twelve bench runs by the sign-off coverage check: a line is an executable
+line of the RTL, a branch each arm of an ``if`` or ``?:`` and each case item; a module's instances count
+as one and code that parameters switch off is not counted. Both figures must reach 90%.
 
 
 B0 revision
