@@ -45,7 +45,8 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS     := $(RTL_FILES) flow/rtl_files.txt $(FLOW_CONFIG) $(SDC_FILES)
+SYNTH_INPUTS     := $(RTL_FILES) flow/rtl_files.txt $(FLOW_CONFIG) $(SDC_FILES) flow/scripts/synth_post.tcl \
+	flow/scripts/scan_lib.tcl
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(addprefix flow/scripts/,floorplan_post.tcl io_constraints.tcl \
 	macro_place.tcl pdn.tcl place_post_detail.tcl place_post_skip_io.tcl scan_lib.tcl synth_post.tcl)
 PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES)
