@@ -149,6 +149,70 @@ dict for {source_name pins} $groups {
 global_connect
 detailed_placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# Stitched by placement alone, a chain passed between leaves and clock gates with up to 90 ps of skew
+# between neighbours, and hold repair of the shift paths put 11,328 buffers on scan inputs. The chains
+# are stitched again with each leaf net's flops kept together: leaf groups follow one another in
+# serpentine order of their centres (10 um bands), and the flops of a group in the same order.
+source $::env(PROJECT_ROOT)/flow/scripts/scan_lib.tcl
+
+proc serpentine_key {x y band_height} {
+  set band [expr {int($y / $band_height)}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  return [format "%06d %012d" $band [expr {int($along) + 500000000}]]
+}
+
+proc stitch_by_leaf {} {
+  set block [ord::get_db_block]
+  set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+  set leaves [dict create rx_clk {} core_clk {}]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set port [scan::clock_port $inst]
+    if {![dict exists $leaves $port]} {
+      error "cts_post: [$inst getName] is clocked from '$port', not a functional clock port"
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![info exists members($leaf)]} {
+      dict lappend leaves $port $leaf
+    }
+    lappend members($leaf) $inst
+  }
+  foreach {port chains} [list rx_clk $scan::rx_chains core_clk $scan::core_chains] {
+    set keyed {}
+    foreach leaf [dict get $leaves $port] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $members($leaf) {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $members($leaf)]
+      set group_key "[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band_height] $leaf"
+      foreach inst $members($leaf) {
+        lassign [$inst getLocation] x y
+        lappend keyed [list "$group_key [serpentine_key $x $y $band_height] [$inst getName]" $inst]
+      }
+    }
+    set ordered {}
+    foreach entry [lsort -index 0 $keyed] {
+      lappend ordered [lindex $entry 1]
+    }
+    set count [llength $chains]
+    set length [expr {([llength $ordered] + $count - 1) / $count}]
+    puts "cts_post: $port has [llength $ordered] flops under [llength [dict get $leaves $port]] leaf nets, $count chains of at most $length"
+    set first 0
+    foreach chain $chains {
+      scan::connect_chain $chain [lrange $ordered $first [expr {$first + $length - 1}]]
+      incr first $length
+    }
+  }
+}
+stitch_by_leaf
+
 # TREE WIRES
 # A wider rule on the tree's trunk and branch nets. The kit's width table allows no double width on
 # M5 to M7 (0.024 then 0.120 um on M5, 0.032 then 0.160 um on M6 and M7), so the rule takes the next
