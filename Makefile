@@ -32,7 +32,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: signoff bumps project-checks image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
+.PHONY: signoff bumps project-checks image routed-image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
 
 all: place
 
@@ -79,8 +79,11 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 
 place: $(RESULTS)/3_place.odb
 
+# Timing repair after detailed placement, so that the tree starts from a placement that meets setup
+# with ideal clocks: the flow's mapping leaves many adders just inside the period without wires.
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 # CLOCK TREES
 cts: $(RESULTS)/4_cts.odb
@@ -161,3 +164,7 @@ image: $(RESULTS)/3_place.odb
 	echo 'read_db $(RESULTS)/3_place.odb; write_def $(BUILD)/placed.def' > $(BUILD)/write_def.tcl
 	openroad -exit -no_splash $(BUILD)/write_def.tcl
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/placed.def -rd png=doc/images/placed.png
+
+# PICTURE OF THE ROUTED LAYOUT
+routed-image: $(RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(RESULTS)/6_final.def -rd png=doc/images/routed.png

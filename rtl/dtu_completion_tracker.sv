@@ -304,12 +304,19 @@ module dtu_completion_tracker
 
     // COUNT UPDATE
     // Each message subtracts on its own, so an update does not wait for a selection among the 32
-    // counts. A counted drop takes the U stage's subtrahend; otherwise a response takes its length.
+    // counts. Both differences start from registers; a counted drop takes the U stage's, otherwise a
+    // response takes its own, and the choice comes last.
     logic                  counted;
-    logic [REMAIN_W-1:0]   remaining_next;
+    logic [REMAIN_W-1:0]   u_difference;
+    logic [REMAIN_W-1:0]   d_difference;
+    logic                  u_exhausts;          // u_difference <= 0
+    logic                  d_exhausts;          // d_difference <= 0
 
     assign counted = u_hit[m] & drop_counts & active[m] & ~exhausted[m];
-    assign remaining_next = remaining[m] - (counted ? REMAIN_W'(u_subtrahend) : REMAIN_W'(d_length));
+    assign u_difference = remaining[m] - REMAIN_W'(u_subtrahend);
+    assign d_difference = remaining[m] - REMAIN_W'(d_length);
+    assign u_exhausts = u_difference[REMAIN_W-1] || (u_difference == '0);
+    assign d_exhausts = d_difference[REMAIN_W-1] || (d_difference == '0);
 
     // A flush sets an active message back to its full length: every packet will be sent again. It
     // clears only once every finished message has completed, so an active length is not zero then.
@@ -320,9 +327,12 @@ module dtu_completion_tracker
       end else if (flush_clear && active[m]) begin
         remaining[m] <= {1'b0, length[m]};
         exhausted[m] <= 1'b0;
-      end else if (counted || decrement) begin
-        remaining[m] <= remaining_next;
-        exhausted[m] <= remaining_next[REMAIN_W-1] || (remaining_next == '0);
+      end else if (counted) begin
+        remaining[m] <= u_difference;
+        exhausted[m] <= u_exhausts;
+      end else if (decrement) begin
+        remaining[m] <= d_difference;
+        exhausted[m] <= d_exhausts;
       end
     end
 
