@@ -49,7 +49,7 @@ SYNTH_INPUTS     := $(RTL_FILES) flow/rtl_files.txt $(FLOW_CONFIG) $(SDC_FILES) 
 	flow/scripts/scan_lib.tcl
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(addprefix flow/scripts/,floorplan_post.tcl io_constraints.tcl \
 	macro_place.tcl pdn.tcl place_post_detail.tcl place_post_skip_io.tcl scan_lib.tcl synth_post.tcl)
-PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES)
+PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES) flow/scripts/place_repair_pre.tcl
 CTS_INPUTS       := $(BACKEND_CONFIG) $(SDC_FILES) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 ROUTE_INPUTS     := $(BACKEND_CONFIG)
 
@@ -82,7 +82,8 @@ place: $(RESULTS)/3_place.odb
 # Timing repair after detailed placement, so that the tree starts from a placement that meets setup
 # with ideal clocks: the flow's mapping leaves many adders just inside the period without wires.
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) PRE_REPAIR_TIMING_POST_PLACE_TCL=$(CURDIR)/flow/scripts/place_repair_pre.tcl do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 # CLOCK TREES
