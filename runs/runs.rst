@@ -1,12 +1,15 @@
 Flow runs
 =========
 
-Every figure is at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainty, timed
-after detailed placement with estimated parasitics and the committed SDC. WNS and TNS are setup
-slack on ``core_clk`` in ``func`` mode; ``rx_clk``, hold and ``shift`` are in each record. Hold is
-read at SS only. Area is the core area; cells are placed standard cells without taps and fill.
-r01 used placeholder control units and is not the design's timing. No run has reached the clock
-tree or routing, so overflow and DRC were not measured.
+Placement rows are at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainty, timed
+after detailed placement with estimated parasitics and the committed SDC; from r11 the placement stage
+includes the flow's timing repair. Rows of later stages give the flow's own figures at the end of that
+stage (slow and fast corners, the flow's copy of the SDC, estimated parasitics; hold includes the flow's
+10 ps margin), and rows marked sign-off give the sign-off command's figures on the routed database.
+WNS and TNS are setup slack on ``core_clk`` in ``func`` mode; ``rx_clk`` and ``shift`` are in each
+record. Area is the core area; cells are placed standard cells without taps and fill. r01 used
+placeholder control units and is not the design's timing. "not read" marks a figure that the run did
+not report.
 
 ===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
 run  commit   stage      WNS ps  TNS ns  hold ps  overflow  DRC      area um2  cells   record
@@ -18,4 +21,7 @@ r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  7
 r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647  r05_walker_step.rst
 r06  1b4d188  placement  -80.5   -13.9   +12.4    not run   not run  43,043    75,391  r06_ci_placement.rst
 r07  8c99c11  placement  -21.0   -0.59   +12.5    not run   not run  42,855    78,211  r07_area_script.rst
+r08  8c99c11  tree       -2.5    n/a     -25.0    none      not run  42,855    not read r08_first_clock_tree.rst
+r09  efb9095  placement  -72.2   -11.2   +12.4    not run   not run  not read  not read r09_clock_tree_trials.rst
+r10  b35ee34  grt        -65.5   n/a     +9.2     none      not run  not read  not read r10_tracker_first_route.rst
 ===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
