@@ -58,6 +58,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -106,8 +107,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # FILL, FINAL VIEWS AND GDS
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+# The final report extracts the parasitics; the ECO stage repairs timing with them on the routed
+# database and the final report runs again on its result.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_BACKEND) do-6_report
 
 gds: $(RESULTS)/6_final.gds
 
