@@ -32,7 +32,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: signoff bumps project-checks image routed-image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
+.PHONY: eco signoff bumps project-checks image routed-image test all synth floorplan place global-place cts grt route final gds check-floorplan early bench model cases lint clean FORCE
 
 all: place
 
@@ -107,12 +107,16 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # FILL, FINAL VIEWS AND GDS
 final: $(RESULTS)/6_final.odb
 
-# The final report extracts the parasitics; the ECO stage repairs timing with them on the routed
-# database and the final report runs again on its result.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# TIMING ECO
+# With the parasitics that the final report extracted, the ECO repairs timing on the routed
+# database; the final report and the GDS are then made again from its result. Not yet part of the
+# chain that make signoff builds: it has not run on a routed database.
+eco: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS_BACKEND) do-6_report
+	$(ORFS_BACKEND) do-6_report do-gds
 
 gds: $(RESULTS)/6_final.gds
 
