@@ -50,7 +50,8 @@ SYNTH_INPUTS     := $(RTL_FILES) flow/rtl_files.txt $(FLOW_CONFIG) $(SDC_FILES) 
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(addprefix flow/scripts/,floorplan_post.tcl io_constraints.tcl \
 	macro_place.tcl pdn.tcl place_post_detail.tcl place_post_skip_io.tcl scan_lib.tcl synth_post.tcl)
 PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES) flow/scripts/place_repair_pre.tcl
-CTS_INPUTS       := $(BACKEND_CONFIG) $(SDC_FILES) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_INPUTS       := $(BACKEND_CONFIG) $(SDC_FILES) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	flow/scripts/dangling_buffers.tcl
 ROUTE_INPUTS     := $(BACKEND_CONFIG)
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))

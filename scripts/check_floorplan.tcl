@@ -239,6 +239,9 @@ report_item slvt_share [expr {$cells > 0 && $share <= 28.0}] [format "%d of %d c
 # ROUTING LAYERS
 # Signals stop at M7; M8 and M9 belong to the supply mesh.
 set high_wires 0
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -247,12 +250,15 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getName] in {M8 M9}} {
-      incr high_wires
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      if {[[$path_shape cget -shape] isVia]} {
+        continue
+      }
+      if {[[$path_shape cget -layer] getName] in {M8 M9}} {
+        incr high_wires
+      }
     }
   }
 }

@@ -1,5 +1,6 @@
 # Usage: klayout -zz -r scripts/layout_image.py -rd def_file=DESIGN.def -rd png=IMAGE.png
-# Draws a placed or routed DEF with the kit's LEF views: macros, cells, pins and wires up to M7.
+# Draws a placed or routed DEF with the kit's LEF views: macros, pins and wires from M2 to M7 (implants,
+# M1 and the cell outlines hidden, so that fill does not cover the wiring).
 import glob
 import os
 import pya
@@ -23,7 +24,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 for layer in view.each_layer():
     name = layer.source
-    hidden = any(tag in name for tag in ("M8", "M9", "V8", "V7", "Pad"))
+    hidden = any(tag in name for tag in ("M8", "M9", "V8", "V7", "Pad", "LVTN", "LVTP", "M1 ", "M1.", "V1", "OUTLINE"))
     layer.visible = not hidden
 view.zoom_fit()
 view.save_image(png, 700, 1050)

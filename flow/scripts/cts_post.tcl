@@ -212,6 +212,8 @@ proc stitch_by_leaf {} {
   }
 }
 stitch_by_leaf
+source $::env(PROJECT_ROOT)/flow/scripts/dangling_buffers.tcl
+remove_dangling_buffers
 
 # TREE WIRES
 # A wider rule on the tree's trunk and branch nets. The kit's width table allows no double width on

@@ -45,10 +45,15 @@ The design is one flat level: flat timing across a hierarchy does not apply.
 | command | what it does |
 |---|---|
 | `make test` | the checks that run on every change (also `.ci/run`); ends with `N passed, N failed` |
-| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages into `build/flow/` |
+| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages into `build/flow/`; `place` includes the timing repair after detailed placement |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, the final report with the timing ECO, the GDS |
+| `make signoff` | from a clean checkout: the level to GDS, the whole `signoff run`, then `scripts/project_checks.sh`; outside CI |
+| `make project-checks` | the project's own checks on the final level: scan shift, four-state simulation, utilization and targets, clock insertion and skew at both corners |
+| `make bumps` | regenerates the IR feed points (`signoff/pearlite_dtu_bumps.toml`) from the floorplan's grid |
 | `make bench` | every testbench run in Verilator, outside sign-off |
 | `make model` | the two Murphi models of the context protocol (needs the `rumur` package) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make image`, `make routed-image` | the pictures in `doc/images/` |
 
 Tools: Yosys with its built-in `read_slang`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`, default
 `/opt/orfs/flow`) with the ASAP7 platform, Verilator 5, Icarus Verilog, Python 3, and the machine's
