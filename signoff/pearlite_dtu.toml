@@ -56,12 +56,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each through its own synchronizer in every domain that uses it"
 
 [[crossing]]
-scheme = "other"
-from = ["rx_rst_n", "core_rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode hands the reset pins straight to the logic and the tester holds them released"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_flush.cmd", "u_flush.done", "u_flush.rx_req", "u_payload.wptr_gray", "u_payload.free_gray", "u_headers.wptr_gray", "u_headers.rptr_gray"]
 reason = "flush handshake levels and Gray-coded FIFO pointers, each bit into a two-flop synchronizer"
@@ -79,10 +73,12 @@ reason = "reserved header bits, ignored by specification"
 
 [[allow]]
 what = "constant_output"
-names = ["host_awid", "host_awsize", "host_awburst", "host_awaddr[63]", "host_awaddr[62]", "host_awaddr[61]", "host_awaddr[60]", "host_awaddr[59]", "host_awaddr[58]", "host_awaddr[57]", "host_awaddr[56]", "host_awaddr[55]", "host_awaddr[54]", "host_awaddr[53]", "host_awaddr[52]", "host_awaddr[51]", "host_awaddr[50]", "host_awaddr[49]", "host_awaddr[48]", "cpl_data[127]", "cpl_data[126]", "cpl_data[125]", "cpl_data[124]"]
-reason = "one write ID, 64-byte INCR bursts, 48-bit host addresses and the reserved completion bits are fixed by specification"
+names = ["host_awid", "host_awsize", "host_awburst", "host_awlen[7]", "host_awlen[6]", "host_awaddr[63]", "host_awaddr[62]", "host_awaddr[61]", "host_awaddr[60]", "host_awaddr[59]", "host_awaddr[58]", "host_awaddr[57]", "host_awaddr[56]", "host_awaddr[55]", "host_awaddr[54]", "host_awaddr[53]", "host_awaddr[52]", "host_awaddr[51]", "host_awaddr[50]", "host_awaddr[49]", "host_awaddr[48]", "cpl_data[127]", "cpl_data[126]", "cpl_data[125]", "cpl_data[124]"]
+reason = "one write ID, 64-byte INCR bursts of at most 64 beats, 48-bit host addresses and the reserved completion bits are fixed by specification"
 
 # DELIBERATE FAULTS
+# The goals check cannot catch a fault, so the project's own workload test stands in for it.
 [[fault]]
 patch = "tests/faults/slow_walker.patch"
-fails = "goals"
+command = "scripts/ingress_goal.sh"
+says = "ingress below the goal"
