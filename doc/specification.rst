@@ -1148,8 +1148,14 @@ its second stage. The asynchronously cleared flops of the reset synchronizers st
 
 The block has 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``). Chains 0 to 3 hold the ``rx_clk`` flops
 and chains 4 to 31 the ``core_clk`` flops, so no chain mixes clocks, and each holds at most about 600
-flops. The chains are stitched in name order after synthesis and again by placement after the first
-global placement, each domain's flops taken in serpentine order of 10 um bands and cut into equal chains.
+flops. The chains are stitched in name order after synthesis, again by placement after the first
+global placement (each domain's flops taken in serpentine order of 10 um bands and cut into equal
+chains), and a third time after the clock tree, with each leaf net's flops kept together and the leaf
+groups in serpentine order of their centres. Stitched by placement alone, a chain passed between leaves
+and clock gates with up to 90 ps of skew between neighbours, and hold repair of the shift paths needed
+11,328 buffers; grouped by leaf, the shift mode's scan inputs need almost none. Buffers that the
+restitching leaves driving nothing (the old port buffers of the scan outputs) are removed, since the
+netlist writer would otherwise name their nets after the ports and join them to the new chain ends.
 In the first run of the integrated design 15,145 flops were swapped and 64 synchronizer flops kept plain,
 and the 2,171 rx flops made chains of at most 543 and the 12,974 core flops chains of at most 464 (run
 record *Integrated design through detailed placement*). In ``shift`` mode ``test_mode`` bypasses the
