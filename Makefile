@@ -85,7 +85,8 @@ place: $(RESULTS)/3_place.odb
 # with ideal clocks: the flow's mapping leaves many adders just inside the period without wires.
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(ORFS) PRE_REPAIR_TIMING_POST_PLACE_TCL=$(CURDIR)/flow/scripts/place_repair_pre.tcl do-3_6_place_repair_timing
+	$(ORFS) PRE_REPAIR_TIMING_POST_PLACE_TCL=$(CURDIR)/flow/scripts/place_repair_pre.tcl \
+		POST_REPAIR_TIMING_POST_PLACE_TCL=$(CURDIR)/flow/scripts/place_post_detail.tcl do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 # CLOCK TREES
