@@ -24,4 +24,6 @@ r07  8c99c11  placement  -21.0   -0.59   +12.5    not run   not run  42,855    7
 r08  8c99c11  tree       -2.5    n/a     -25.0    none      not run  42,855    not read r08_first_clock_tree.rst
 r09  efb9095  placement  -72.2   -11.2   +12.4    not run   not run  not read  not read r09_clock_tree_trials.rst
 r10  b35ee34  grt        -65.5   n/a     +9.2     none      not run  not read  not read r10_tracker_first_route.rst
+r11  7e305b8  placement  -2.6    -0.006  +12.4    not run   not run  43,520    81,757  r11_first_full_pass.rst
+r11  7e305b8  sign-off   -51.1   -1.56   -4.1     0         0        43,520    not read r11_first_full_pass.rst
 ===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================

@@ -1,0 +1,73 @@
+Run r11: the first full pass to GDS and the whole sign-off run
+==============================================================
+
+Commit ``7e305b8`` (both count differences from registers, timing repair after placement), with the
+placement repair's dont-use hook of ``e7da328`` applied by hand to its stage 3_6; the tree stage with the
+hooks of ``60cbf56``; global and detailed routing, fill, final report and GDS through the flow. The
+routed database was then swept once by ``flow/scripts/route_sweep.tcl`` (see below), and the final
+report and GDS made again. Sign-off runs: ``full`` on the first GDS, ``full2`` on the first sweep (stopped
+when its files were replaced), ``full3`` on the rerouted sweep.
+
+What the tools said
+-------------------
+
+Placement (SS, placement parasitics, committed SDC), before and after the placement repair::
+
+    [INFO RSZ-0094] Found 40 endpoints with setup violations.
+         0* | ... | -94.500 | ... | u_tracker.remaining\[1\]\[259\]$_
+      final | ... |   0.480 | ... | u_tracker.exhausted\
+    RESULT mode func clock core_clk setup_wns_ps -2.555123
+    RESULT mode func clock rx_clk setup_wns_ps 60.369099
+    RESULT mode shift setup_wns_ps 480.0851957396926 setup_tns_ps 0.0
+    RESULT mode func hold_wns_ps 12.41503259328584
+    pass  slvt_share  0 of 81757 cells SLVT, 0.0% (at most 28%)
+    pass  utilization  51.3% of 43520 um2 at the floorplan (target 52%)
+
+Tree stage (the flow's figures, both corners, hold margin 10 ps)::
+
+    cts_post: core_clk has 13087 flops under 782 leaf nets, 28 chains of at most 468
+    [INFO RSZ-0046] Found 2105 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4727 hold buffers.
+    worst slack max -109.0     (scan_out[4], a chain end far from its pin after restitching)
+    worst slack min 8.8
+
+Global routing and its repair (15 min)::
+
+    Total          5391549       1394280           25.86%             0 /  0 /  0
+    final | ... | -41.482 | ... | u_decoder.increment3\[44\]$_
+    [INFO RSZ-0032] Inserted 324 hold buffers.
+
+Detailed routing (59 min, 14 threads, 37 GB at most)::
+
+    [INFO DRT-0199]   Number of violations = 30803.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 4443.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 141.     (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 800163 um.
+
+First whole sign-off run (``full``)::
+
+    SIGNOFF FAIL pearlite_dtu (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, power, ir, slack, electrical, faults, record
+    fail drivers: 32 nets with drivers that can fight ...: scan_out[0], scan_out[10], ...
+    fail registers: 87 of 15332 registers' next states differ from the synthesised netlist
+    fail setup/func/SS: -0.050967 ns ... u_decoder.increment2[0] to u_decoder.increment3[44]; 128 of 32301 endpoints miss
+    fail hold/func/FF: -0.004051 ns ... u_writer.burst_entry[306] to u_tracker.remaining[1][313]/SI; 2 endpoints miss
+    error slow_walker: fails = 'goals' is not a check that can catch a fault
+
+Diagnosis and fixes
+-------------------
+
+- Equivalence, the RTL comparison, the gate simulations, power and IR failed for one cause. The tree
+  stage stitched the chains again, which moved each scan output port from its old port buffer to the
+  new chain end. The old buffer still drove a net that the netlist writer named after the port, and the
+  writer joined it to the new end with an assign, so 32 functional nets had two drivers in the netlist
+  (not in the layout: LVS traced the GDS clean). Equivalence on each step's database placed the change
+  in the restitching. The tree hook now removes buffers that drive nothing (``d415eac``); this database
+  was swept once, and the nets that fed the removed buffers were routed again, because fill placed into
+  their gaps shorted the wire stubs (LVS in ``full2``: 27 shorts to fillers).
+- The slow-walker fault could not be caught by the goals check; the project's workload test
+  (``scripts/ingress_goal.sh``) now catches it.
+- The core tree's insertion is 374 ps at SS against the 350 ps target, and its registers spread over
+  102 ps; the decoder's inc3 add, mapped as a carry chain, misses setup by 51 ps at SS.
