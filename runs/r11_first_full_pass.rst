@@ -5,8 +5,9 @@ Commit ``7e305b8`` (both count differences from registers, timing repair after p
 placement repair's dont-use hook of ``e7da328`` applied by hand to its stage 3_6; the tree stage with the
 hooks of ``60cbf56``; global and detailed routing, fill, final report and GDS through the flow. The
 routed database was then swept once by ``flow/scripts/route_sweep.tcl`` (see below), and the final
-report and GDS made again. Sign-off runs: ``full`` on the first GDS, ``full2`` on the first sweep (stopped
-when its files were replaced), ``full3`` on the rerouted sweep.
+report and GDS made again. Sign-off runs: ``full`` on the first GDS and ``full2`` on the first sweep,
+stopped when the sweep was redone. The second sweep, which routes the affected nets again, was still in
+detailed routing (over 55 minutes) when this pass ended, so no sign-off run has been made on it.
 
 What the tools said
 -------------------
@@ -71,3 +72,26 @@ Diagnosis and fixes
   (``scripts/ingress_goal.sh``) now catches it.
 - The core tree's insertion is 374 ps at SS against the 350 ps target, and its registers spread over
   102 ps; the decoder's inc3 add, mapped as a carry chain, misses setup by 51 ps at SS.
+
+Second sign-off run (``full2``, after the first sweep, stopped after these checks)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 27 shorts: scan_in[8] to the inside of FILLER_586_2180, ...
+    FAIL  slack        36 of 39 items passed
+            fail setup/func/SS: -0.051104 ns ...; 131 of 32301 endpoints miss, by 1.564 ns in all
+            fail hold/func/FF: -0.004051 ns ...; 2 of 32270 endpoints miss
+
+Project checks on the first sweep's final netlist and database (``scripts/project_checks.sh``)::
+
+    pass  scan_shift  (178 s)
+    pass  xprop  (32 s)
+    pass  utilization  (0 s)
+    pass  final_targets  (35 s)
+    RESULT corner slow clock core_clk registers 13121 insertion_min_ps 271.9 insertion_max_ps 373.6 skew_ps 101.7
+    RESULT corner slow clock rx_clk registers 2211 insertion_min_ps 200.9 insertion_max_ps 248.7 skew_ps 47.8
+    RESULT corner fast clock core_clk registers 13121 insertion_min_ps 160.1 insertion_max_ps 228.1 skew_ps 68.0
+    FAIL slow core_clk: insertion 373.6 ps over 350 ps
