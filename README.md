@@ -30,7 +30,7 @@ design is **not signed off**: every miss stands in `signoff/pending`.
 | hold, sign-off | no negative slack, both modes and corners | **-4.1 ps** at FF (2 scan inputs); SS met | r11 sign-off `full2` |
 | insertion delay | at most 350 ps at SS | **373.6 ps** on `core_clk` (registers 271.9 to 373.6 ps), 248.7 ps on `rx_clk` | r11, `scripts/clock_report.tcl` |
 | port registers | within 5% of the period of the mean arrival | 45.2 ps of 47.2 (core), 19.2 of 50.0 (rx) at SS; the sign-off `clocks` check passed | r11 |
-| routing | signals M2 to M7, no DRC marker | 0 violations after detailed routing; sign-off `routing` passed; top signal layer M7 | r11 sign-off `full` |
+| routing | signals M2 to M7, no DRC marker | 0 violations after detailed routing; sign-off `routing` and `drc` (the kit's deck on the GDS) passed, LVS traced clean before the sweep; top signal layer M7 | r11 sign-off `full` |
 | outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (173.8 x 260.9 um), 51.3% at the floorplan | r11 |
 | SLVT share | at most 28% of cells | 0% | r11 |
 | static IR drop | at most 3% per rail, 40 um bumps | **not measured**: the first run's workload failed on the netlist fault below, the second run was stopped before IR | estimate 17 mV of 18.9 mV in the specification |
