@@ -6,8 +6,8 @@ placement repair's dont-use hook of ``e7da328`` applied by hand to its stage 3_6
 hooks of ``60cbf56``; global and detailed routing, fill, final report and GDS through the flow. The
 routed database was then swept once by ``flow/scripts/route_sweep.tcl`` (see below), and the final
 report and GDS made again. Sign-off runs: ``full`` on the first GDS and ``full2`` on the first sweep,
-stopped when the sweep was redone. The second sweep, which routes the affected nets again, was still in
-detailed routing (over 55 minutes) when this pass ended, so no sign-off run has been made on it.
+stopped when the sweep was redone. The second sweep routed the 261 affected nets again (its detailed routing
+took about an hour) and ``full3``, a partial sign-off run, was made on its result.
 
 What the tools said
 -------------------
@@ -95,3 +95,20 @@ Project checks on the first sweep's final netlist and database (``scripts/projec
     RESULT corner slow clock rx_clk registers 2211 insertion_min_ps 200.9 insertion_max_ps 248.7 skew_ps 47.8
     RESULT corner fast clock core_clk registers 13121 insertion_min_ps 160.1 insertion_max_ps 228.1 skew_ps 68.0
     FAIL slow core_clk: insertion 373.6 ps over 350 ps
+
+Third sign-off run (``full3``, partial, on the rerouted sweep; slack, electrical and routing had not
+finished when this record was written)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VSS: 8.8641 % (at most 3), 55.8 mV at u_contexts.g_macro[1].u_ram (122.973, 40.752)
+            fail drop/VDD: 8.0603 % (at most 3), 50.8 mV at u_contexts.g_macro[1].u_ram (122.973, 41.52)
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+
+The rerouting sweep removed the LVS shorts. IR drop is the first measured figure: 8.9% against 3%, at
+the context macros in the south-east, against the specification's estimate of 17 mV; the macro grid's
+M5 straps are the likely bottleneck, not the bump pitch (the worst point is at a macro, not between
+bumps).

@@ -33,7 +33,7 @@ design is **not signed off**: every miss stands in `signoff/pending`.
 | routing | signals M2 to M7, no DRC marker | 0 violations after detailed routing; sign-off `routing` and `drc` (the kit's deck on the GDS) passed, LVS traced clean before the sweep; top signal layer M7 | r11 sign-off `full` |
 | outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (173.8 x 260.9 um), 51.3% at the floorplan | r11 |
 | SLVT share | at most 28% of cells | 0% | r11 |
-| static IR drop | at most 3% per rail, 40 um bumps | **not measured**: the first run's workload failed on the netlist fault below, the second run was stopped before IR | estimate 17 mV of 18.9 mV in the specification |
+| static IR drop | at most 3% per rail, 40 um bumps | **8.9% on VSS, 8.1% on VDD** (55.8 mV), worst at a context macro; the specification's estimate was 17 mV | r11 sign-off `full3` |
 | `bench_ingress_beats_per_kcycle` | at least 1,000 | 1,000 | sign-off `full2` |
 | `bench_write_beats_per_kcycle` | at least 1,000 | 1,000 | sign-off `full2` |
 | cells | planned 51,000 | 78,543 synthesized, 81,757 placed, `FF_ENGINES = 1` | r11 |
@@ -100,9 +100,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - the core tree's insertion is 374 ps at SS against the 350 ps target, with 102 ps of register skew;
 - ten pins over the slew limit at SS, and twelve scan ports reach logic without a port buffer after the
   chains were stitched again;
-- static IR drop, gate simulation and the RTL comparison on the cleaned database are not measured yet:
-  the run after the first sweep was stopped when the sweep was redone, and the rerouting sweep was still
-  in detailed routing at the end of this pass; `runs/signoff.csv` (the record check) is not written;
+- static IR drop is 8.9% against 3%, worst at the south-east context macros, whose M4 supply bars reach
+  the mesh only through their macro grid's M5 straps;
+- on the final (rerouted) database the partial run `full3` passed equivalence, LVS, power and DRC; gate
+  simulation, the RTL comparison and the record check (`runs/signoff.csv`) have not been run on it;
 - `make signoff` from a clean checkout has not been run end to end.
 
 The routed database of r11 was swept once by `flow/scripts/route_sweep.tcl`, because its tree stage ran
