@@ -96,8 +96,8 @@ Project checks on the first sweep's final netlist and database (``scripts/projec
     RESULT corner fast clock core_clk registers 13121 insertion_min_ps 160.1 insertion_max_ps 228.1 skew_ps 68.0
     FAIL slow core_clk: insertion 373.6 ps over 350 ps
 
-Third sign-off run (``full3``, partial, on the rerouted sweep; slack, electrical and routing had not
-finished when this record was written)::
+Third sign-off run (``full3``, partial, on the rerouted sweep; slack and electrical had not finished
+when this record was written)::
 
     PASS  equiv        6 of 6 items passed
     PASS  lvs          7 of 7 items passed
@@ -107,8 +107,12 @@ finished when this record was written)::
             fail drop/VDD: 8.0603 % (at most 3), 50.8 mV at u_contexts.g_macro[1].u_ram (122.973, 41.52)
     PASS  drc          3 of 3 items passed
             note: the deck ran on 98 of the die's 486 windows; --seed draws others
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M5: 29 ...: _007306_ and clknet_3_3_0_core_clk_regs at 148.548 95.561 um, ...
+            fail rules/Metal_Spacing/M6: 1 ...
 
-The rerouting sweep removed the LVS shorts. IR drop is the first measured figure: 8.9% against 3%, at
+The rerouting sweep removed the LVS shorts but left 30 spacing markers beside the wide clock trunk
+wires, which the first run's routing did not have. IR drop is the first measured figure: 8.9% against 3%, at
 the context macros in the south-east, against the specification's estimate of 17 mV; the macro grid's
 M5 straps are the likely bottleneck, not the bump pitch (the worst point is at a macro, not between
 bumps).

@@ -102,7 +102,8 @@ Open, each in `signoff/pending` with its figure and cause:
   chains were stitched again;
 - static IR drop is 8.9% against 3%, worst at the south-east context macros, whose M4 supply bars reach
   the mesh only through their macro grid's M5 straps;
-- on the final (rerouted) database the partial run `full3` passed equivalence, LVS, power and DRC; gate
+- on the final (rerouted) database the partial run `full3` passed equivalence, LVS, power and DRC, but
+  the sweep's rerouting left 30 spacing markers beside the wide clock wires (the first run routed clean); gate
   simulation, the RTL comparison and the record check (`runs/signoff.csv`) have not been run on it;
 - `make signoff` from a clean checkout has not been run end to end.
 
