@@ -1,7 +1,7 @@
 # Usage: scripts/openroad_script.sh scripts/bump_sources.tcl DATABASE OUTPUT.toml
 # Writes the IR analysis feed points: the package bumps of each rail on a 40 um pitch, VSS offset
 # from VDD by 20 um in both directions, centred on the die; each bump feeds every M9 strap of its
-# rail under its 16 um pad, at one point on the strap's centre line.
+# rail under its 16 um pad, over the width of the pad.
 lassign $::env(SCRIPT_ARGS) database output
 set pitch 40.0
 set pad 16.0
@@ -54,7 +54,10 @@ proc bumps {offset} {
   return $points
 }
 
-# FEED POINTS: on each strap under a pad, at the bump's coordinate along the strap
+# FEED POINTS
+# A pad lands on every strap of its rail that it covers, along the whole width of the pad. Each strap
+# under a pad gets a row of points one strap width apart over that length, so the contact is modelled
+# as the strip that the pad covers and not as a single point.
 proc feeds {bump_points boxes pad} {
   set half [expr {$pad / 2.0}]
   set points {}
@@ -65,14 +68,32 @@ proc feeds {bump_points boxes pad} {
       if {$x2 < $bx - $half || $x1 > $bx + $half || $y2 < $by - $half || $y1 > $by + $half} {
         continue
       }
-      if {$x2 - $x1 >= $y2 - $y1} {
-        set x [expr {min(max($bx, $x1), $x2)}]
-        set y [expr {($y1 + $y2) / 2.0}]
+      set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+      if {$horizontal} {
+        set width [expr {$y2 - $y1}]
+        set across [expr {($y1 + $y2) / 2.0}]
+        set start [expr {max($bx - $half, $x1) + $width / 2.0}]
+        set end [expr {min($bx + $half, $x2) - $width / 2.0}]
       } else {
-        set x [expr {($x1 + $x2) / 2.0}]
-        set y [expr {min(max($by, $y1), $y2)}]
+        set width [expr {$x2 - $x1}]
+        set across [expr {($x1 + $x2) / 2.0}]
+        set start [expr {max($by - $half, $y1) + $width / 2.0}]
+        set end [expr {min($by + $half, $y2) - $width / 2.0}]
       }
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      if {$end < $start} {
+        set start [expr {($start + $end) / 2.0}]
+        set end $start
+      }
+      set count [expr {int(floor(($end - $start) / $width)) + 1}]
+      set step [expr {$count > 1 ? ($end - $start) / ($count - 1) : 0.0}]
+      for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$start + $index * $step}]
+        if {$horizontal} {
+          lappend points [format {["M9", %.3f, %.3f]} $along $across]
+        } else {
+          lappend points [format {["M9", %.3f, %.3f]} $across $along]
+        }
+      }
     }
   }
   return $points

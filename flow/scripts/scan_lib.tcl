@@ -173,6 +173,32 @@ proc scan::stitch {by_location} {
   }
 }
 
+# PORT BUFFERS
+# The buffer that the flow put between a scan port and the chain, if there is one.
+proc scan::port_buffer_load {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] ne $net} {
+    return ""
+  }
+  return $inst
+}
+
+proc scan::port_buffer_driver {net} {
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
 proc scan::connect_chain {chain members} {
   set block [ord::get_db_block]
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -180,6 +206,11 @@ proc scan::connect_chain {chain members} {
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     $input connect $previous
+  }
+  # Stitched again after placement, the chain starts behind the input's port buffer.
+  set buffer [scan::port_buffer_load $previous]
+  if {$buffer ne ""} {
+    set previous [[$buffer findITerm Y] getNet]
   }
   foreach inst $members {
     set si [$inst findITerm SI]
@@ -195,9 +226,19 @@ proc scan::connect_chain {chain members} {
     set previous [$qn getNet]
   }
 
-  # The port is tied low in the RTL; the chain's last flop takes it over.
+  # The port is tied low in the RTL; the chain's last flop takes it over. After placement the
+  # output's port buffer stays, and its input moves to the new last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
+  set buffer [scan::port_buffer_driver $old]
+  if {$buffer ne ""} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $previous} {
+      $input disconnect
+      $input connect $previous
+    }
+    return
+  }
   if {$old ne "NULL" && $old ne $previous} {
     $port disconnect
     set sinks [$old getITerms]
