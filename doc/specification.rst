@@ -1109,31 +1109,36 @@ The grid is built from the data below. Signals route on M2 to M7, and M8 and M9 
      - 10.8 um
      - VDD and VSS 0.544 um apart
    * - M8, M9
-     - 1.6 um
-     - 16 um
-     - VDD and VSS 1.6 um apart, below the 2.0 um maximum width of those layers. The M9 straps are the
+     - 2.0 um
+     - 8 um
+     - VDD and VSS 2.0 um apart, at the 2.0 um maximum width of those layers. The M9 straps are the
        block's supply pins.
 
 The via arrays between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 a cut
-pitch of 0.114 um, because the default arrays break the deck's via spacing rules. Macro supply pins (M4
-bars) are tied in by M5 straps over each macro, with a 1 um halo around it.
+pitch of 0.114 um, because the default arrays break the deck's via spacing rules.
+
+Macro supply pins are M4 bars across each macro, about 1.5 um apart for each rail. Macro grids with a
+1 um halo add M5 pairs over each macro, every 1.08 um, and every 0.54 um over the 32x46 register files,
+and join them to the core's M6 straps. With the core's M5 straps alone a bar had one or two vias, and
+the macros dropped about 20 mV more than the cells beside them.
 
 The limit is 3% of the SS supply on each rail, 18.9 mV at 0.63 V, measured from the block's M9 feed points
 down to the cells. The drop from the package to those points belongs to the NIC's share of the budget.
 
-Current. The macros take 23.1 mW (four snapshot and two datatype macros at 2.0 mW, eight payload macros at
-1.2 mW and three context macros at 0.5 mW). We estimated about 30 mW for the planned 51,000 standard cells
-at full rate. Scaled to 75,000 to 80,000 cells that is about 45 mW, which gives about 68 mW, 108 mA at
-0.63 V and 1.6 W/mm2 over the die (estimate until the workload's power is measured).
+Current. The macros take 23.1 mW by the figures that we were given (four snapshot and two datatype macros
+at 2.0 mW, eight payload macros at 1.2 mW and three context macros at 0.5 mW). The sign-off analysis adds
+these figures to each macro's Liberty power, which charges its clock pin on every edge: 5.8 mW for a
+payload or context macro and 3.0 mW for the others, 82 mW for the 17 macros. With the standard cells the
+analysed power is about 135 mW at SS, 3 W/mm2 over the die. The grid is sized for that figure, so it
+holds with margin at the lower macro power (estimate until the macros' own views exist).
 
 Feed points. We propose a bump pitch of 40 um for each rail, the VSS bumps offset from the VDD bumps by
-20 um in both directions, which puts 24 to 35 feed points of each rail on the die. A resistor-mesh
-estimate of the M8 and M9 straps at 0.4 ohm per square gives about 9 mV of drop with each bump feeding the
-straps under its pad, and about 14 mV with a single feed point per bump, which crowds the current. The
-layers below M8 add about 3 mV. The worst case is then about 17 mV of the 18.9 mV (estimate), so the
-margin is small and the sign-off IR run is the first place to look if the grid needs more. A 50 um pitch
-would exceed the limit. The sign-off IR run is fed at these points, not along every strap, and that run
-checks the figure.
+20 um in both directions, which puts 24 to 35 bumps of each rail on the die. A 16 um pad lands on the two
+M9 straps of its rail that it covers, over its whole width, and the IR analysis feeds each of those
+strips as a row of points one strap width apart. On r11's routed database (135 mW, the earlier grid with
+1.6 um M8 and M9 straps at 16 um) the drop was 8.9% fed at one point per bump and 6.7% fed over the pads.
+The wider M8 and M9 straps and the macro grids took it to 2.8% on the same database, worst at the context
+macros (17.5 mV against 18.9 mV). The sign-off IR run is fed at these points, not along every strap.
 
 
 Test
