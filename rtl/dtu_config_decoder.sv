@@ -58,6 +58,7 @@ module dtu_config_decoder
 );
 
   localparam logic [LEN_W-1:0] MAX_LENGTH = LEN_W'(524288);
+  localparam int HALF_W = ADDR_W / 2;
 
   typedef enum logic [2:0] {
     IDLE       = 3'd0,
@@ -197,6 +198,7 @@ module dtu_config_decoder
   logic                  fields_ok;
   logic [ADDR_W-1:0]     increment2;
   logic [ADDR_W-1:0]     increment3;
+  logic [HALF_W+1:0]     increment3_low;     // low half of s1 + j1 + j2 with its carry
   logic [LEN_W-1:0]      post_request_length;
   logic                  length_bad;
   logic [STATUS_W-1:0]   status;
@@ -221,6 +223,8 @@ module dtu_config_decoder
                 && (payload[DT_C2_LO +: CNT_W] != '0)
                 && (payload[DT_C3_LO +: CNT_W] != '0);
       increment2 <= stride1 + jump1;
+      increment3_low <= (HALF_W+2)'(stride1[HALF_W-1:0]) + (HALF_W+2)'(jump1[HALF_W-1:0])
+                      + (HALF_W+2)'(jump2[HALF_W-1:0]);
       if (!datatype_valid[valid_index]) begin
         status <= ST_DATATYPE;
       end else if (length_bad) begin
@@ -231,10 +235,13 @@ module dtu_config_decoder
     end
   end
 
-  // One 48-bit add a cycle: inc3 = inc2 + j2.
+  // inc3 = s1 + j1 + j2, the low half in CHECK and the high half in SUM. As one 48-bit add from inc2
+  // in SUM it came out as a carry chain that missed the period by 40 to 55 ps after routing.
   always_ff @(posedge core_clk) begin
     if (phase == SUM) begin
-      increment3 <= increment2 + jump2;
+      increment3 <= {stride1[ADDR_W-1:HALF_W] + jump1[ADDR_W-1:HALF_W] + jump2[ADDR_W-1:HALF_W]
+                       + (ADDR_W-HALF_W)'(increment3_low[HALF_W+1:HALF_W]),
+                     increment3_low[HALF_W-1:0]};
     end
   end
 
