@@ -11,19 +11,20 @@ record. Area is the core area; cells are placed standard cells without taps and 
 placeholder control units and is not the design's timing. "not read" marks a figure that the run did
 not report.
 
-===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
-run  commit   stage      WNS ps  TNS ns  hold ps  overflow  DRC      area um2  cells   record
-===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
-r01  9d6ca6c  placement  -101.6  n/a     +12.4    not run   not run  42,038    68,383  r01_trial_placement.rst
-r02  e1ee349  placement  -123.5  -27.3   +12.4    not run   not run  42,970    75,141  r02_integrated_placement.rst
-r03  8757d3d  placement  -100.3  -12.1   +12.4    not run   not run  42,883    74,363  r03_r04_placement_timing.rst
-r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  74,257  r03_r04_placement_timing.rst
-r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647  r05_walker_step.rst
-r06  1b4d188  placement  -80.5   -13.9   +12.4    not run   not run  43,043    75,391  r06_ci_placement.rst
-r07  8c99c11  placement  -21.0   -0.59   +12.5    not run   not run  42,855    78,211  r07_area_script.rst
-r08  8c99c11  tree       -2.5    n/a     -25.0    none      not run  42,855    not read r08_first_clock_tree.rst
-r09  efb9095  placement  -72.2   -11.2   +12.4    not run   not run  not read  not read r09_clock_tree_trials.rst
-r10  b35ee34  grt        -65.5   n/a     +9.2     none      not run  not read  not read r10_tracker_first_route.rst
-r11  7e305b8  placement  -2.6    -0.006  +12.4    not run   not run  43,520    81,757  r11_first_full_pass.rst
-r11  7e305b8  sign-off   -51.1   -1.56   -4.1     0         0        43,520    not read r11_first_full_pass.rst
-===  =======  =========  ======  ======  =======  ========  =======  ========  ======  ============================
+===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================
+run  commit   stage      WNS ps  TNS ns  hold ps  overflow  DRC      area um2  cells     record
+===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================
+r01  9d6ca6c  placement  -101.6  n/a     +12.4    not run   not run  42,038    68,383    r01_trial_placement.rst
+r02  e1ee349  placement  -123.5  -27.3   +12.4    not run   not run  42,970    75,141    r02_integrated_placement.rst
+r03  8757d3d  placement  -100.3  -12.1   +12.4    not run   not run  42,883    74,363    r03_r04_placement_timing.rst
+r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  74,257    r03_r04_placement_timing.rst
+r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647    r05_walker_step.rst
+r06  1b4d188  placement  -80.5   -13.9   +12.4    not run   not run  43,043    75,391    r06_ci_placement.rst
+r07  8c99c11  placement  -21.0   -0.59   +12.5    not run   not run  42,855    78,211    r07_area_script.rst
+r08  8c99c11  tree       -2.5    n/a     -25.0    none      not run  42,855    not read  r08_first_clock_tree.rst
+r09  efb9095  placement  -72.2   -11.2   +12.4    not run   not run  not read  not read  r09_clock_tree_trials.rst
+r10  b35ee34  grt        -65.5   n/a     +9.2     none      not run  not read  not read  r10_tracker_first_route.rst
+r11  7e305b8  placement  -2.6    -0.006  +12.4    not run   not run  43,520    81,757    r11_first_full_pass.rst
+r11  7e305b8  sign-off   -51.1   -1.56   -4.1     0         0        43,520    not read  r11_first_full_pass.rst
+r12  82d8c12  grt        -54.9   -2.29   +15.0    0         not run  43,534    91,216    r12_grid_and_tree.rst
+===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================

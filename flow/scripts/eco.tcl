@@ -1,6 +1,3 @@
-# Timing ECO on the routed database: repair setup and hold with the extracted parasitics, legalize the
-# changed cells only, and reroute the nets whose pins changed. Reads 6_final.odb and its SPEF, writes
-# 6_1_fill.odb for the final report stage to run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FASTROUTE_TCL)
@@ -9,11 +6,6 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # STARTING POINT
 # Every cell's location and master, so that the nets of changed cells can be found afterwards.
@@ -24,11 +16,20 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The resizer mixes no extracted nets with estimated ones (EST-0104), so it repairs from a global
+# route of the routed database, as in the flow's stage after global routing. On r11 that estimate and
+# the extraction differed by up to 15 ps of setup either way; hold keeps a small margin, because
+# 15 ps took 1,265 buffers there.
 remove_fillers
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5
-# Only new and resized cells move: every cell that the repair left alone is locked while they are legalized.
+# Only new and resized cells move: the cells that the repair left alone are locked meanwhile.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -65,7 +66,9 @@ foreach net [dict values $changed] {
   }
 }
 puts "eco: [dict size $changed] nets to reroute"
-global_route -end_incremental
+# The wires left on the database count against the global router's capacity, so it reports
+# congestion that the detailed router does not meet.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 0
 filler_placement $::env(FILL_CELLS)
 global_connect
