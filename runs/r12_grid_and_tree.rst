@@ -1,5 +1,5 @@
 Run r12: the new power grid and clock tree, stopped in detailed routing
-======================================================================
+=======================================================================
 
 Commit ``82d8c12`` (RTL of ``7e305b8``), the flow from synthesis with the power grid, tree and repair
 settings below. Before it, trials on r11's databases decided those settings: the IR check of the
