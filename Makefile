@@ -139,11 +139,13 @@ bumps: $(RESULTS)/2_floorplan.odb
 
 # SIGN-OFF
 # From a clean checkout: the level to GDS, the whole sign-off run, then the project's own scripts.
-SIGNOFF_OUT := $(BUILD)/signoff/full
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
+SIGNOFF_OUT  := $(BUILD)/signoff/full
+SIGNOFF_ARGS ?=
 
 signoff: $(RESULTS)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/pearlite_dtu.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
+	signoff run signoff/pearlite_dtu.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff/full.log 2>&1; \
 		echo $$? > $(BUILD)/signoff/full.status
 	scripts/project_checks.sh; echo $$? > $(BUILD)/signoff/project.status
 	@tail -n 1 $(BUILD)/signoff/full.log
