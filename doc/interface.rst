@@ -84,7 +84,8 @@ Ports
      - 1
      - rx
      - beat accepted. Low while either domain is in reset, while a flush is pending and while the payload
-       buffer or header FIFO is nearly full.
+       buffer or header FIFO is nearly full: more than 120 of the buffer's 128 beats or 8 of the FIFO's
+       16 headers in use, as seen on the rx side a cycle late, so a few more beats can follow the limit.
      - 0
    * - ``host_awid``
      - out

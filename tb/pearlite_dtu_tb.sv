@@ -7,6 +7,7 @@ module pearlite_dtu_tb;
   localparam int     CORE_RESET_GRACE = 4;    // rx cycles in which beats may still be taken after a core reset
   localparam int     QUIET_CYCLES = 200;
   localparam real    WATCHDOG_NS = 3000000.0;
+  localparam int     FULL_BUFFER_BEATS = 127; // data beats taken while the host holds the first W beat
 
   // CLOCKS AND RESETS
   logic   rx_clk;
@@ -283,7 +284,8 @@ module pearlite_dtu_tb;
     MEASURE_UNALIGNED,
     MEASURE_STALL_COVERAGE,
     MEASURE_RESPONSE_ROWS,
-    MEASURE_LONG_STALL
+    MEASURE_LONG_STALL,
+    MEASURE_BUFFER_FILL
   } measure_t;
 
   typedef struct packed {
@@ -397,6 +399,18 @@ module pearlite_dtu_tb;
     return data;
   endfunction
 
+  // Beats of the configuration packets ahead of the first data packet.
+  function automatic int opening_beats();
+    int beats;
+    beats = 0;
+    foreach (packets[p]) begin
+      if (packets[p].sop && packets[p].kind == KIND_DATA)
+        break;
+      beats += int'(packets[p].beats);
+    end
+    return beats;
+  endfunction
+
   task automatic run_one(string name, string what, pass_t pass);
     int errors_before;
     int target;
@@ -508,6 +522,15 @@ module pearlite_dtu_tb;
         // of them must be taken while the host still holds the written packet's first W beat.
         if (u_host.long_stalls == 0 || u_host.first_stall_beats < 50)
           report_error("the opening packets of the case were not all taken during the first long W stall");
+      end
+      MEASURE_BUFFER_FILL: begin
+        $display("BUFFER FILL %0d data beats taken by the end of the first long W stall",
+                 u_host.first_stall_beats - opening_beats());
+        // No data beat leaves the block during the stall, so the stream must run on until the
+        // 128-beat payload buffer is nearly full. A stop a few beats short means a wrong count.
+        if (u_host.long_stalls == 0 || u_host.first_stall_beats - opening_beats() < FULL_BUFFER_BEATS)
+          report_error($sformatf("the stream stopped after %0d data beats behind a W stall, short of a nearly full payload buffer",
+                                 u_host.first_stall_beats - opening_beats()));
       end
       default: ;
     endcase
@@ -670,6 +693,13 @@ module pearlite_dtu_tb;
       end
       "ordering": begin
         add_pass(test_name, test_name, quiet_pass());
+      end
+      "buffer_fill": begin
+        // 4 KiB packets, so the payload buffer fills before the header FIFO
+        pass = quiet_pass();
+        pass.w_stall = 4'(STALL_LONG);
+        pass.measure = 4'(MEASURE_BUFFER_FILL);
+        add_pass("workload_write", "payload buffer filled behind long W stalls", pass);
       end
       default: report_error({"unknown test ", test_name});
     endcase
