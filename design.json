@@ -79,8 +79,7 @@
       "+test=responses +seed=7",
       "+test=datatypes +seed=8",
       "+test=unaligned_rate +seed=9",
-      "+test=host_errors +seed=10",
-      "+test=buffer_fill +seed=15"
+      "+test=host_errors +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1180,7 +1180,7 @@ enables are unknown, so that simulation cannot see an unknown memory control, an
 flop models capture on a clock edge to or from an unknown value, which is optimistic on gated clocks
 before reset.
 
-Coverage is measured over all thirteen bench runs by the sign-off coverage check: a line is an executable
+Coverage is measured over all twelve bench runs by the sign-off coverage check: a line is an executable
 line of the RTL, a branch each arm of an ``if`` or ``?:`` and each case item; a module's instances count
 as one and code that parameters switch off is not counted. Both figures must reach 90%.
 

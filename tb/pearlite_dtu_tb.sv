@@ -550,6 +550,12 @@ module pearlite_dtu_tb;
         add_pass("workload_write", "workload write", pass);
       end
       "stalls": begin
+        // First, while the counts start from reset: 4 KiB packets, so the payload buffer fills
+        // before the header FIFO
+        pass = quiet_pass();
+        pass.w_stall = 4'(STALL_LONG);
+        pass.measure = 4'(MEASURE_BUFFER_FILL);
+        add_pass("workload_write", "payload buffer filled behind long W stalls", pass);
         pass = quiet_pass();
         pass.rx_stall = 4'(STALL_SINGLE);
         pass.aw_stall = 4'(STALL_SINGLE);
@@ -693,13 +699,6 @@ module pearlite_dtu_tb;
       end
       "ordering": begin
         add_pass(test_name, test_name, quiet_pass());
-      end
-      "buffer_fill": begin
-        // 4 KiB packets, so the payload buffer fills before the header FIFO
-        pass = quiet_pass();
-        pass.w_stall = 4'(STALL_LONG);
-        pass.measure = 4'(MEASURE_BUFFER_FILL);
-        add_pass("workload_write", "payload buffer filled behind long W stalls", pass);
       end
       default: report_error({"unknown test ", test_name});
     endcase

@@ -21,7 +21,6 @@ runs=(
   "+test=datatypes +seed=8"
   "+test=unaligned_rate +seed=9"
   "+test=host_errors +seed=10"
-  "+test=buffer_fill +seed=15"
 )
 
 # SOURCES
