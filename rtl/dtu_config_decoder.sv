@@ -198,11 +198,7 @@ module dtu_config_decoder
   logic                  fields_ok;
   logic [ADDR_W-1:0]     increment2;
   logic [ADDR_W-1:0]     increment3;
-  logic [ADDR_W-1:0]     partial_sum;        // s1 + j1 + j2 in carry-save form
-  logic [ADDR_W-1:0]     partial_carry;
-  logic [HALF_W:0]       increment3_low;     // low half of inc3 with its carry
-  logic [HALF_W-1:0]     high_sum;
-  logic [HALF_W-1:0]     high_carry;
+  logic [HALF_W+1:0]     increment3_low;     // low half of s1 + j1 + j2 with its carry
   logic [LEN_W-1:0]      post_request_length;
   logic                  length_bad;
   logic [STATUS_W-1:0]   status;
@@ -213,10 +209,6 @@ module dtu_config_decoder
   assign post_request_length = payload[PO_LEN_LO +: LEN_W];
   assign length_bad = (post_request_length == '0) || (post_request_length > MAX_LENGTH);
   assign valid_index = payload[PO_DT_LO +: DT_W];
-  assign partial_sum = stride1 ^ jump1 ^ jump2;
-  assign partial_carry = {(stride1[ADDR_W-2:0] & jump1[ADDR_W-2:0])
-                        | (stride1[ADDR_W-2:0] & jump2[ADDR_W-2:0])
-                        | (jump1[ADDR_W-2:0] & jump2[ADDR_W-2:0]), 1'b0};
 
   always_ff @(posedge core_clk) begin
     if (phase == CHECK) begin
@@ -231,9 +223,8 @@ module dtu_config_decoder
                 && (payload[DT_C2_LO +: CNT_W] != '0)
                 && (payload[DT_C3_LO +: CNT_W] != '0);
       increment2 <= stride1 + jump1;
-      increment3_low <= (HALF_W+1)'(partial_sum[HALF_W-1:0]) + (HALF_W+1)'(partial_carry[HALF_W-1:0]);
-      high_sum <= partial_sum[ADDR_W-1:HALF_W];
-      high_carry <= partial_carry[ADDR_W-1:HALF_W];
+      increment3_low <= (HALF_W+2)'(stride1[HALF_W-1:0]) + (HALF_W+2)'(jump1[HALF_W-1:0])
+                      + (HALF_W+2)'(jump2[HALF_W-1:0]);
       if (!datatype_valid[valid_index]) begin
         status <= ST_DATATYPE;
       end else if (length_bad) begin
@@ -244,12 +235,13 @@ module dtu_config_decoder
     end
   end
 
-  // inc3 = s1 + j1 + j2 from its carry-save form, the low half in CHECK and the high half in SUM, so
-  // each cycle holds one 24-bit add. As one 48-bit add from inc2 in SUM it came out as a carry chain
-  // that missed the period by 40 to 55 ps after routing.
+  // inc3 = s1 + j1 + j2, the low half in CHECK and the high half in SUM. As one 48-bit add from inc2
+  // in SUM it came out as a carry chain that missed the period by 40 to 55 ps after routing.
   always_ff @(posedge core_clk) begin
     if (phase == SUM) begin
-      increment3 <= {high_sum + high_carry + HALF_W'(increment3_low[HALF_W]), increment3_low[HALF_W-1:0]};
+      increment3 <= {stride1[ADDR_W-1:HALF_W] + jump1[ADDR_W-1:HALF_W] + jump2[ADDR_W-1:HALF_W]
+                       + (ADDR_W-HALF_W)'(increment3_low[HALF_W+1:HALF_W]),
+                     increment3_low[HALF_W-1:0]};
     end
   end
 
