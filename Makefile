@@ -59,6 +59,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,flow/scripts/final_pre.tcl))
 $(eval $(call stamp,eco,flow/scripts/eco.tcl))
 
 # SYNTHESIS
@@ -109,8 +110,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # FILL, FINAL VIEWS AND GDS
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # TIMING ECO
 # With the parasitics that the final report extracted, the ECO repairs timing on the routed
@@ -118,7 +120,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 # chain that make signoff builds: it has not run on a routed database.
 eco: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS_BACKEND) do-6_report do-gds
+	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report do-gds
 
 gds: $(RESULTS)/6_final.gds
 
