@@ -1137,8 +1137,9 @@ Feed points. We propose a bump pitch of 40 um for each rail, the VSS bumps offse
 M9 straps of its rail that it covers, over its whole width, and the IR analysis feeds each of those
 strips as a row of points one strap width apart. On r11's routed database (135 mW, the earlier grid with
 1.6 um M8 and M9 straps at 16 um) the drop was 8.9% fed at one point per bump and 6.7% fed over the pads.
-The wider M8 and M9 straps and the macro grids took it to 2.8% on the same database, worst at the context
-macros (17.5 mV against 18.9 mV). The sign-off IR run is fed at these points, not along every strap.
+The wider M8 and M9 straps and the macro grids took it to 2.8% on the same database (run r12's grid
+trials), and sign-off on r13's routed database read 2.77% on VSS and 2.78% on VDD (17.5 mV against
+18.9 mV), worst at the context macros. The sign-off IR run is fed at these points, not along every strap.
 
 
 Test

@@ -27,4 +27,7 @@ r10  b35ee34  grt        -65.5   n/a     +9.2     none      not run  not read  n
 r11  7e305b8  placement  -2.6    -0.006  +12.4    not run   not run  43,520    81,757    r11_first_full_pass.rst
 r11  7e305b8  sign-off   -51.1   -1.56   -4.1     0         0        43,520    not read  r11_first_full_pass.rst
 r12  82d8c12  grt        -54.9   -2.29   +15.0    0         not run  43,534    91,216    r12_grid_and_tree.rst
+r13  b3e7cd9  placement  +4.5    0.000   +0.0     not run   not run  43,723    82,583    r13_routed_signoff.rst
+r13  b3e7cd9  grt        -59.3   -0.26   +15.0    0         not run  43,723    93,451    r13_routed_signoff.rst
+r13  b3e7cd9  sign-off   -67.0   -0.30   -11.6    0         0        43,723    94,385    r13_routed_signoff.rst
 ===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================
