@@ -56,6 +56,10 @@ Global routing's congestion (the flow's resource table after its repair) and the
     VSS: Worstcase IR drop: 1.74e-02 V, Percentage drop: 2.77 %
     VDD: Worstcase IR drop: 1.75e-02 V, Percentage drop: 2.78 %     (power 135.47 mW at SS)
 
+With the pending list of this commit, a run of electrical, slack, clocks, ir and routing alone
+(``pendcheck5``) read ``open: slack, clocks, electrical`` and passed ir and routing, so every miss of
+``full5`` stands in the list.
+
 Project checks (``scripts/project_checks.sh``)::
 
     pass  scan_shift, xprop, utilization, final_targets, clocks_fast
