@@ -198,7 +198,12 @@ module dtu_config_decoder
   logic                  fields_ok;
   logic [ADDR_W-1:0]     increment2;
   logic [ADDR_W-1:0]     increment3;
-  logic [HALF_W+1:0]     increment3_low;     // low half of s1 + j1 + j2 with its carry
+  logic [ADDR_W-1:0]     partial_sum;        // s1 + j1 + j2 in carry-save form
+  logic [ADDR_W-1:0]     partial_carry;
+  logic [HALF_W:0]       increment3_low;     // low half of inc3 with its carry out
+  logic [HALF_W-1:0]     high_sum;           // high halves of the carry-save form
+  logic [HALF_W-1:0]     high_carry;
+  logic [HALF_W:0]       increment3_high;    // high half of inc3, one bit below its carry in
   logic [LEN_W-1:0]      post_request_length;
   logic                  length_bad;
   logic [STATUS_W-1:0]   status;
@@ -209,6 +214,10 @@ module dtu_config_decoder
   assign post_request_length = payload[PO_LEN_LO +: LEN_W];
   assign length_bad = (post_request_length == '0) || (post_request_length > MAX_LENGTH);
   assign valid_index = payload[PO_DT_LO +: DT_W];
+  assign partial_sum = stride1 ^ jump1 ^ jump2;
+  assign partial_carry = {(stride1[ADDR_W-2:0] & jump1[ADDR_W-2:0])
+                        | (stride1[ADDR_W-2:0] & jump2[ADDR_W-2:0])
+                        | (jump1[ADDR_W-2:0] & jump2[ADDR_W-2:0]), 1'b0};
 
   always_ff @(posedge core_clk) begin
     if (phase == CHECK) begin
@@ -223,8 +232,9 @@ module dtu_config_decoder
                 && (payload[DT_C2_LO +: CNT_W] != '0)
                 && (payload[DT_C3_LO +: CNT_W] != '0);
       increment2 <= stride1 + jump1;
-      increment3_low <= (HALF_W+2)'(stride1[HALF_W-1:0]) + (HALF_W+2)'(jump1[HALF_W-1:0])
-                      + (HALF_W+2)'(jump2[HALF_W-1:0]);
+      increment3_low <= (HALF_W+1)'(partial_sum[HALF_W-1:0]) + (HALF_W+1)'(partial_carry[HALF_W-1:0]);
+      high_sum <= partial_sum[ADDR_W-1:HALF_W];
+      high_carry <= partial_carry[ADDR_W-1:HALF_W];
       if (!datatype_valid[valid_index]) begin
         status <= ST_DATATYPE;
       end else if (length_bad) begin
@@ -235,13 +245,16 @@ module dtu_config_decoder
     end
   end
 
-  // inc3 = s1 + j1 + j2, the low half in CHECK and the high half in SUM. As one 48-bit add from inc2
-  // in SUM it came out as a carry chain that missed the period by 40 to 55 ps after routing.
+  // inc3 = s1 + j1 + j2 from its carry-save form: the low half in CHECK and the high half in SUM, each
+  // one 2-operand add. As one 48-bit add from inc2 in SUM it came out as a carry chain that missed the
+  // period by 40 to 55 ps after routing; as three operands in CHECK it mapped as two adds in a row.
+  // The low half's carry enters the high half through a bit below it ({a, 1} + {b, c} carries c), so
+  // that the high half stays one adder.
+  assign increment3_high = {high_sum, 1'b1} + {high_carry, increment3_low[HALF_W]};
+
   always_ff @(posedge core_clk) begin
     if (phase == SUM) begin
-      increment3 <= {stride1[ADDR_W-1:HALF_W] + jump1[ADDR_W-1:HALF_W] + jump2[ADDR_W-1:HALF_W]
-                       + (ADDR_W-HALF_W)'(increment3_low[HALF_W+1:HALF_W]),
-                     increment3_low[HALF_W-1:0]};
+      increment3 <= {increment3_high[HALF_W:1], increment3_low[HALF_W-1:0]};
     end
   end
 

@@ -1,3 +1,137 @@
+# ROOT DELAY BUFFERS
+# The tree builder balances the clock gates' subtrees against the free register tree coarsely. On the
+# routed r13 it had put one delay buffer between core_clk and the root of its register tree, which left
+# the free registers 36 ps after the gated ones at its own estimate, and core_clk at 363 ps of insertion
+# after routing. Such a chain of delay buffers stays only where it brings the mean arrival of the free
+# registers closer to that of the gated ones (their gap exceeds half the chain's delay).
+proc clock_source_of {pin_iterm} {
+  # Walks from a clock pin to its port through buffers and clock gates; returns {port gated}.
+  set gated 0
+  set net [$pin_iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gated]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input NULL
+    if {[string match "ICG*" [[$driver getMaster] getName]]} {
+      set gated 1
+      set input [[$driver findITerm CLK] getNet]
+    } else {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+    }
+    set net $input
+  }
+  return [list "" $gated]
+}
+
+proc pin_arrival {inst_name pin_name} {
+  set pin [get_pins -quiet "[get_full_name [get_cells $inst_name]]/$pin_name"]
+  if {![llength $pin]} {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc trim_root_delay_buffers {} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ports [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match "*DF*" $master]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+      continue
+    }
+    lassign [clock_source_of $clk] port gated
+    set arrival [pin_arrival [$inst getName] CLK]
+    if {$port eq "" || $arrival eq ""} {
+      continue
+    }
+    if {![info exists sum($port,$gated)]} {
+      set sum($port,$gated) 0.0
+      set count($port,$gated) 0
+    }
+    set sum($port,$gated) [expr {$sum($port,$gated) + $arrival}]
+    incr count($port,$gated)
+    dict set ports $port 1
+  }
+  foreach port [dict keys $ports] {
+    if {![info exists count($port,0)] || ![info exists count($port,1)]} {
+      puts "cts_post: $port has no free or no gated registers"
+      continue
+    }
+    set free [expr {$sum($port,0) / $count($port,0)}]
+    set gated [expr {$sum($port,1) / $count($port,1)}]
+    # The chain of delay buffers from the port to the register tree's root buffer
+    set chain {}
+    set net [[$block findBTerm $port] getNet]
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match "delaybuf_*" [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
+    }
+    set feeds_regs 0
+    foreach iterm [$net getITerms] {
+      if {[string match "clkbuf_regs_*" [[$iterm getInst] getName]]} {
+        set feeds_regs 1
+      }
+    }
+    if {![llength $chain] || !$feeds_regs} {
+      puts "cts_post: $port free registers [format %.1f $free] ps, gated [format %.1f $gated] ps, no delay buffers at the register root"
+      continue
+    }
+    set delay [expr {[pin_arrival [[lindex $chain end] getName] Y] - [pin_arrival [[lindex $chain 0] getName] A]}]
+    puts "cts_post: $port free registers [format %.1f $free] ps, gated [format %.1f $gated] ps, [llength $chain] delay buffers of [format %.1f $delay] ps at the register root"
+    if {$free - $gated <= $delay / 2} {
+      continue
+    }
+    foreach buffer [lreverse $chain] {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      puts "cts_post: removed [$buffer getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+}
+trim_root_delay_buffers
+
 # MACRO CLOCK BUFFERS
 # Each SRAM clock pin gets a buffer of its own beside the macro, driven from the net two levels above
 # the nearest leaf buffer of its clock, through a cluster buffer where the macros lie far from it. The
