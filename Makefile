@@ -108,23 +108,28 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FILL, FINAL VIEWS AND GDS
+# The final stage's views are kept as 6_pre_eco.* for the ECO, which always starts from them.
 final: $(RESULTS)/6_final.odb
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(RESULTS)/6_pre_eco.$$ext; done
 
 # TIMING ECO
-# With the parasitics that the final report extracted, the ECO repairs timing on the routed
-# database; the final report and the GDS are then made again from its result. Not yet part of the
-# chain that make signoff builds: it has not run on a routed database.
-eco: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
+# With the parasitics that the final stage extracted, the ECO repairs slew and hold on the routed
+# database and routes the nets it changed; the final report is then made again from its result,
+# and the GDS from that.
+eco: $(RESULTS)/6_eco.done
+
+$(RESULTS)/6_eco.done: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report do-gds
+	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
+	touch $@
 
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/6_eco.done
 	$(ORFS_BACKEND) do-gds
 
 # CHECKS
@@ -182,5 +187,5 @@ image: $(RESULTS)/3_place.odb
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/placed.def -rd png=doc/images/placed.png
 
 # PICTURE OF THE ROUTED LAYOUT
-routed-image: $(RESULTS)/6_final.odb
+routed-image: $(RESULTS)/6_eco.done
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(RESULTS)/6_final.def -rd png=doc/images/routed.png

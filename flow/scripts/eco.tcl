@@ -1,11 +1,31 @@
+# TIMING AND SLEW ECO ON THE ROUTED DATABASE
+# Repairs the hold and slew misses that are left after routing, from the parasitics that the final
+# stage extracted, and routes only the nets that the repair changed. The flow's own repairs work
+# from estimates: on r13 the routed tree moved registers by -33 to +15 ps against its estimate, and
+# hold missed by up to 11.6 ps at FF, with a 15 ps margin in the flow.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_pre_eco.odb 6_pre_eco.sdc
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+# Hold repair covers the shift mode's scan paths too.
 unset_case_analysis [get_ports scan_en]
+
+# PARASITICS
+# The kit has one set of extraction rules: the final stage's extraction serves both corners.
+set spef $::env(RESULTS_DIR)/6_pre_eco.spef
+if {![file exists $spef]} {
+  error "eco: $spef is missing"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts "eco: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
 
 # STARTING POINT
 # Every cell's location and master, so that the nets of changed cells can be found afterwards.
@@ -15,20 +35,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# REPAIR
-# The resizer mixes no extracted nets with estimated ones (EST-0104), so it repairs from a global
-# route of the routed database, as in the flow's stage after global routing. On r11 that estimate and
-# the extraction differed by up to 15 ps of setup either way; hold keeps a small margin, because
-# 15 ps took 1,265 buffers there.
 remove_fillers
-global_route -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 5
+global_route -start_incremental -allow_congestion
+
+# REPAIR
+# Slew first, then hold with 5 ps of margin; setup is not touched here (the repairs before routing
+# own it), so that the routed database changes in as few nets as possible. On r13 this took 5 slew
+# buffers and 42 hold buffers, and the worst hold slack from -32.5 ps (both modes' paths, scan enable
+# free) to +5.5 ps by the extracted parasitics.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
 # Only new and resized cells move: the cells that the repair left alone are locked meanwhile.
 set locked {}
 foreach inst [$block getInsts] {
@@ -46,30 +63,98 @@ foreach inst $locked {
 }
 
 # NETS TO REROUTE
-set changed {}
+# The nets of new and changed cells, and those of the cells beside them: a routed pin next to a new
+# cell can lose its access point, and the detailed router then stops (DRT-1231).
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {int(1.0 * $dbu)}]
+set reach_y [expr {int(0.3 * $dbu)}]
+set touched {}
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
+    if {![dict exists $before $name]} {
+      incr added
+    }
+    lappend touched $inst
+  }
+}
+# Cells by row, to find the neighbours of the touched ones
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours [dict create]
+foreach inst $touched {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  dict for {y cells} $rows {
+    if {$y < $y0 - 2 * $reach_y || $y > $y1} {
+      continue
+    }
+    foreach cell $cells {
+      lassign $cell cx0 cx1 other
+      set obox [$other getBBox]
+      if {$cx1 >= $x0 && $cx0 <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+        dict set neighbours [$other getName] $other
       }
     }
   }
 }
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc free_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
 }
-puts "eco: [dict size $changed] nets to reroute"
-# The wires left on the database count against the global router's capacity, so it reports
-# congestion that the detailed router does not meet.
+set count [free_nets_of [concat $touched [dict values $neighbours]]]
+puts "eco: $added cells added, [llength $touched] cells changed, [dict size $neighbours] cells beside them, $count nets to reroute"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 0
+
+# DETAILED ROUTING
+# Where a pin still has no access point, the nets of its cell are rerouted too, and the router runs
+# again (at most five times).
+set attempt 0
+while {1} {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name for the pin $pin without access"
+  }
+  puts "eco: $pin has no access point; the nets of $inst_name are rerouted ([free_nets_of [list $inst]] nets)"
+  global_route -start_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
