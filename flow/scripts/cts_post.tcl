@@ -224,8 +224,8 @@ foreach entry $::macro_clock_pins {
   dict lappend groups [$source getName] [list $iterm $x $y]
 }
 
-# A group of pins spread more than 30 um from its source's driver gets one cluster buffer at its
-# centre, so the tree net takes one load instead of a wire to every macro.
+# A group of pins spread more than 30 um from its source's driver gets one cluster buffer, so the
+# tree net takes one load instead of a wire to every macro.
 set dbu [$block getDbUnitsPerMicron]
 set cluster_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -267,8 +267,17 @@ dict for {source_name pins} $groups {
       set cluster_source [input_net $driver]
     }
     set count [llength $pins]
+    # The cluster buffer stands beside the driver of its source net, so that the tree net carries
+    # one more pin and no long wire: at the macros' centre, its wire (up to 174 um) slowed one half
+    # of core_clk's register tree by 27 ps against the other at the tree's estimate (r15).
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set source_driver [driver_inst $cluster_source]
+    if {$source_driver ne ""} {
+      lassign [$source_driver getLocation] cx cy
+    }
     set feed [add_clock_buffer $block $cluster_master "clkbuf_macro_cluster_$cluster" "clknet_macro_cluster_$cluster" \
-      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $cluster_source]
+      $cx $cy $cluster_source]
     puts "cts_post: cluster $cluster of $count macro clock pins from [$cluster_source getName], [expr {$far / $dbu}] um spread"
     incr cluster
   }
