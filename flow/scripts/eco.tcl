@@ -101,26 +101,30 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set neighbours [dict create]
-foreach inst $touched {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  dict for {y cells} $rows {
-    if {$y < $y0 - 2 * $reach_y || $y > $y1} {
-      continue
-    }
-    foreach cell $cells {
-      lassign $cell cx0 cx1 other
-      set obox [$other getBBox]
-      if {$cx1 >= $x0 && $cx0 <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-        dict set neighbours [$other getName] $other
+proc cells_beside {insts rows reach_x reach_y} {
+  set found [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    dict for {y cells} $rows {
+      if {$y < $y0 - 2 * $reach_y || $y > $y1} {
+        continue
+      }
+      foreach cell $cells {
+        lassign $cell cx0 cx1 other
+        set obox [$other getBBox]
+        if {$cx1 >= $x0 && $cx0 <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          dict set found [$other getName] $other
+        }
       }
     }
   }
+  return $found
 }
+set neighbours [cells_beside $touched $rows $reach_x $reach_y]
 proc free_nets_of {insts} {
   set nets [dict create]
   foreach inst $insts {
@@ -175,12 +179,17 @@ while {1} {
   if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
     error "eco: detailed routing failed: $message"
   }
-  set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  # The message gives the name as the database holds it, brackets escaped.
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no cell $inst_name for the pin $pin without access"
   }
-  puts "eco: $pin has no access point; the nets of $inst_name are rerouted ([free_nets_of [list $inst]] nets)"
+  set around [concat [list $inst] [dict values [cells_beside [list $inst] $rows $reach_x $reach_y]]]
+  puts "eco: $pin has no access point; the nets of $inst_name and the cells beside it are rerouted ([free_nets_of $around] nets)"
   global_route -start_incremental -allow_congestion
   global_route -end_incremental -allow_congestion
 }
