@@ -44,8 +44,13 @@ floorplan_selftest() {
 
 flow_check_selftest() {
   # An SDC that names a port the design lacks must fail the flow check.
-  { cat constraints/pearlite_dtu_func.sdc; echo 'set_input_delay -clock core_clk 10 [get_ports no_such_port]'; } > "$LOGS/unmatched.sdc" &&
-    ! scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_place.odb" "$LOGS/unmatched.sdc" "$FLOW_LOGS/3_3_place_gp.log"
+  # It must fail on that item, not for another reason.
+  { cat constraints/pearlite_dtu_func.sdc; echo 'set_input_delay -clock core_clk 10 [get_ports no_such_port]'; } > "$LOGS/unmatched.sdc" || return 1
+  if scripts/openroad_script.sh scripts/check_flow.tcl "$RESULTS/3_place.odb" "$LOGS/unmatched.sdc" \
+      "$FLOW_LOGS/3_3_place_gp.log" > "$LOGS/unmatched.log" 2>&1; then
+    return 1
+  fi
+  grep -q '^FAIL  sdc_matches' "$LOGS/unmatched.log" && grep -q 'CHECK FAIL' "$LOGS/unmatched.log"
 }
 
 # FUNCTION AND FLOW, SIDE BY SIDE
