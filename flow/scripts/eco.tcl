@@ -61,17 +61,21 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 15 -max_passes 50 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
-# Only new and resized cells move: the cells that the repair left alone are locked meanwhile.
+# Only new and resized cells move: the cells that the repair left alone are locked meanwhile. The
+# moving cells keep one site free on each side, so that none abuts a routed cell whose pin it could
+# cut off from every access point.
 set locked {}
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
       && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    dpl::set_padding_inst $inst 1 1
   }
 }
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
