@@ -5,29 +5,34 @@ Placement rows are at SS (0.63 V, 100 C) with 5% derates and the specification's
 after detailed placement with estimated parasitics and the committed SDC; from r11 the placement stage
 includes the flow's timing repair. Rows of later stages give the flow's own figures at the end of that
 stage (slow and fast corners, the flow's copy of the SDC, estimated parasitics; hold includes the flow's
-10 ps margin), and rows marked sign-off give the sign-off command's figures on the routed database.
+10 ps margin), and rows marked sign-off give the sign-off command's figures on the routed database; the row marked
+routed gives the final stage's extraction before the ECO.
 WNS and TNS are setup slack on ``core_clk`` in ``func`` mode; ``rx_clk`` and ``shift`` are in each
 record. Area is the core area; cells are placed standard cells without taps and fill. r01 used
 placeholder control units and is not the design's timing. "not read" marks a figure that the run did
 not report.
 
-===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================
-run  commit   stage      WNS ps  TNS ns  hold ps  overflow  DRC      area um2  cells     record
-===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================
-r01  9d6ca6c  placement  -101.6  n/a     +12.4    not run   not run  42,038    68,383    r01_trial_placement.rst
-r02  e1ee349  placement  -123.5  -27.3   +12.4    not run   not run  42,970    75,141    r02_integrated_placement.rst
-r03  8757d3d  placement  -100.3  -12.1   +12.4    not run   not run  42,883    74,363    r03_r04_placement_timing.rst
-r04  1abefe0  placement  -101.5  -0.63   +12.5    not run   not run  not read  74,257    r03_r04_placement_timing.rst
-r05  5d636da  placement  -109.8  -19.9   +12.4    not run   not run  43,043    75,647    r05_walker_step.rst
-r06  1b4d188  placement  -80.5   -13.9   +12.4    not run   not run  43,043    75,391    r06_ci_placement.rst
-r07  8c99c11  placement  -21.0   -0.59   +12.5    not run   not run  42,855    78,211    r07_area_script.rst
-r08  8c99c11  tree       -2.5    n/a     -25.0    none      not run  42,855    not read  r08_first_clock_tree.rst
-r09  efb9095  placement  -72.2   -11.2   +12.4    not run   not run  not read  not read  r09_clock_tree_trials.rst
-r10  b35ee34  grt        -65.5   n/a     +9.2     none      not run  not read  not read  r10_tracker_first_route.rst
-r11  7e305b8  placement  -2.6    -0.006  +12.4    not run   not run  43,520    81,757    r11_first_full_pass.rst
-r11  7e305b8  sign-off   -51.1   -1.56   -4.1     0         0        43,520    not read  r11_first_full_pass.rst
-r12  82d8c12  grt        -54.9   -2.29   +15.0    0         not run  43,534    91,216    r12_grid_and_tree.rst
-r13  b3e7cd9  placement  +4.5    0.000   +0.0     not run   not run  43,723    82,583    r13_routed_signoff.rst
-r13  b3e7cd9  grt        -59.3   -0.26   +15.0    0         not run  43,723    93,451    r13_routed_signoff.rst
-r13  b3e7cd9  sign-off   -67.0   -0.30   -11.6    0         0        43,723    94,385    r13_routed_signoff.rst
-===  =======  =========  ======  ======  =======  ========  =======  ========  ========  ============================
+===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================
+run  commit   stage      WNS ps  TNS ns    hold ps   overflow  DRC      area um2  cells     record
+===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================
+r01  9d6ca6c  placement  -101.6  n/a       +12.4     not run   not run  42,038    68,383    r01_trial_placement.rst
+r02  e1ee349  placement  -123.5  -27.3     +12.4     not run   not run  42,970    75,141    r02_integrated_placement.rst
+r03  8757d3d  placement  -100.3  -12.1     +12.4     not run   not run  42,883    74,363    r03_r04_placement_timing.rst
+r04  1abefe0  placement  -101.5  -0.63     +12.5     not run   not run  not read  74,257    r03_r04_placement_timing.rst
+r05  5d636da  placement  -109.8  -19.9     +12.4     not run   not run  43,043    75,647    r05_walker_step.rst
+r06  1b4d188  placement  -80.5   -13.9     +12.4     not run   not run  43,043    75,391    r06_ci_placement.rst
+r07  8c99c11  placement  -21.0   -0.59     +12.5     not run   not run  42,855    78,211    r07_area_script.rst
+r08  8c99c11  tree       -2.5    n/a       -25.0     none      not run  42,855    not read  r08_first_clock_tree.rst
+r09  efb9095  placement  -72.2   -11.2     +12.4     not run   not run  not read  not read  r09_clock_tree_trials.rst
+r10  b35ee34  grt        -65.5   n/a       +9.2      none      not run  not read  not read  r10_tracker_first_route.rst
+r11  7e305b8  placement  -2.6    -0.006    +12.4     not run   not run  43,520    81,757    r11_first_full_pass.rst
+r11  7e305b8  sign-off   -51.1   -1.56     -4.1      0         0        43,520    not read  r11_first_full_pass.rst
+r12  82d8c12  grt        -54.9   -2.29     +15.0     0         not run  43,534    91,216    r12_grid_and_tree.rst
+r13  b3e7cd9  placement  +4.5    0.000     +0.0      not run   not run  43,723    82,583    r13_routed_signoff.rst
+r13  b3e7cd9  grt        -59.3   -0.26     +15.0     0         not run  43,723    93,451    r13_routed_signoff.rst
+r13  b3e7cd9  sign-off   -67.0   -0.30     -11.6     0         0        43,723    94,385    r13_routed_signoff.rst
+r14  b81e7aa  grt        -59.3   -0.26     +15.0     0         not run  43,723    not read  r14_r16_clean_rebuilds.rst
+r15  64a3970  grt        -47.4   -1.99     not read  0         not run  43,723    not read  r14_r16_clean_rebuilds.rst
+r16  9819440  grt        -39.6   -1.75     +15.0     0         not run  43,723    not read  r14_r16_clean_rebuilds.rst
+r16  9819440  routed     -32.0   not read  -0.1      0         0        43,723    not read  r14_r16_clean_rebuilds.rst
+===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

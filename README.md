@@ -9,36 +9,37 @@ from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tc
 
 ![Routed layout](doc/images/routed.png)
 
-*The routed layout of run r13 (commit `b3e7cd9`), M2 to M7 with implants, M1 and fill hidden: the
-snapshot and datatype macros along the north edge, the payload buffer's two columns on the west side,
-the context macros in the south-east under the completion port region. The placed layout of r06 is in
-`doc/images/placed.png`.*
+*The routed layout of run r16 (commit `9819440`, after the ECO), M2 to M7 with implants, M1 and fill
+hidden: the snapshot and datatype macros along the north edge, the payload buffer's two columns on the
+west side, the context macros in the south-east under the completion port region. The placed layout of
+r06 is in `doc/images/placed.png`.*
 
 ## Targets
 
-Sign-off figures come from the machine's `signoff` command (run `full5`) on the routed database of run
-r13 (`runs/r13_routed_signoff.rst`), at SS (0.63 V, 100 C) and FF with extracted parasitics and 5%
-derates; placement figures are the project's own timing after detailed placement and its repair. The
-design is **not signed off**: every miss stands in `signoff/pending`.
+Sign-off figures come from the machine's `signoff` command (run `full` of r16, recorded in
+`runs/signoff.csv`) on the routed database of run r16 (`runs/r14_r16_clean_rebuilds.rst`), made by
+`make signoff` from a clean clone, at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5%
+derates; placement figures are the project's own timing after detailed placement and its repair.
+The design is **not signed off**: every miss stands in `signoff/pending`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup, placed | 0.943 ns, 28 ps uncertainty; WNS within 47 ps | +4.5 ps after the placement repair | r13, `b3e7cd9` |
-| setup, sign-off | no negative slack, both modes, SS and FF | **-67.0 ps** at SS in func (15 endpoints, all the decoder's `increment3_low`); shift and FF met | r13 sign-off `full5` |
-| hold, sign-off | no negative slack, both modes and corners | **-11.6 ps** at FF (5 endpoints: `cpl_ready` and three tracker paths); SS met | r13 sign-off `full5` |
-| insertion delay | at most 350 ps at SS | **363.4 ps** on `core_clk` (registers 259.8 to 363.4 ps), 244.2 ps on `rx_clk` | r13, `scripts/clock_report.tcl` |
-| port registers | within 5% of the period of the mean arrival | **59.3 ps** of 47.2 on 6 of 962 `core_clk` port registers; `rx_clk` 27.2 of 50.0 | r13 sign-off `full5`, `clocks` |
-| routing | signals M2 to M7, no DRC marker | 0 violations after detailed routing; sign-off `routing` found no marker, LVS passed; top signal layer M7 | r13 sign-off `full5` |
-| outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (174.2 x 261.5 um), 51.3% at the floorplan | r13 |
-| SLVT share | at most 28% of cells | 0% | r13 |
-| static IR drop | at most 3% per rail, 40 um bumps | 2.77% on VSS, 2.78% on VDD (17.5 mV), worst at a context macro; macro power is Liberty's plus the given figures (estimate) | r13 sign-off `full5` |
-| slew | 0.32 ns | **0.322 ns** on 12 pins at FF; SS met | r13 sign-off `full5` |
-| `bench_ingress_beats_per_kcycle` | at least 1,000 | 1,000 | r13 sign-off `full5` |
-| `bench_write_beats_per_kcycle` | at least 1,000 | 1,000 | r13 sign-off `full5` |
-| cells | planned 51,000 | 79,876 synthesized, 93,451 after the tree (5,695 hold buffers), `FF_ENGINES = 1` | r13 sign-off `full5`, flow log |
-| scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r13 |
+| `core_clk` setup, placed | 0.943 ns, 28 ps uncertainty; WNS within 47 ps | +0.3 ps after the placement repair | r16, `9819440` |
+| setup, sign-off | no negative slack, both modes, SS and FF | **-37.9 ps** at SS in func (59 endpoints, the walker's increment paths); shift and FF met | r16 sign-off |
+| hold, sign-off | no negative slack, both modes and corners | **-5.6 ps** at SS, -2.5 ps at TT, -2.3 ps at FF, on one to two scan-input paths in each mode | r16 sign-off |
+| insertion delay | at most 350 ps at SS | 327.1 ps on `core_clk` (registers 265.8 to 327.1 ps, skew 61.3 ps), 220.2 ps on `rx_clk` | r16, `scripts/clock_report.tcl` |
+| port registers | within 5% of the period of the mean arrival | met at every corner (sign-off `clocks`; port skew 20.8 ps) | r16 sign-off |
+| routing | signals M2 to M7, no DRC marker | sign-off `routing`, `drc` (98 of 486 windows) and LVS pass; **the ECO's detailed routing ended with 1,453 violations in the router's own count** (736 shorts, most against VSS), see Status | r16 |
+| outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (174.2 x 261.5 um), 51.3% at the floorplan | r16 |
+| SLVT share | at most 28% of cells | 0% (0 of 94,445) | r16 |
+| static IR drop | at most 3% per rail, 40 um bumps | 2.76% on VDD and 2.77% on VSS (sign-off `ir`); macro power is Liberty's plus the given figures (estimate) | r16 sign-off |
+| slew | 0.32 ns | met at every corner | r16 sign-off |
+| `bench_ingress_beats_per_kcycle` | at least 1,000 | 1,000 | r16 sign-off |
+| `bench_write_beats_per_kcycle` | at least 1,000 | 1,000 | r16 sign-off |
+| cells | planned 51,000 | 79,767 synthesized, 94,445 placed at the end, `FF_ENGINES = 1` | r16 sign-off, project checks |
+| scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r16 |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | sign-off `coverage`, CI |
-| mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30) and 95% (19 of 20); two survivors, see Status | r13 sign-off `full5` |
+| mutants | 85% of 30, 70% of 20 in control logic | passed; the same two survivors as before, see Status | r16 sign-off |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
 The design is one flat level: flat timing across a hierarchy does not apply.
@@ -50,7 +51,7 @@ The design is one flat level: flat timing across a hierarchy does not apply.
 | `make test` | the checks that run on every change (also `.ci/run`); ends with `N passed, N failed` |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages into `build/flow/`; `place` includes the timing repair after detailed placement |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, the final report, the GDS |
-| `make eco` | the timing ECO on the routed database, then the final report and GDS again; tried once, its detailed routing did not finish (see Status) |
+| `make eco` | the ECO on the routed database (slew, setup and hold from the final extraction, local reroute), then the final report again; part of the chain to the GDS |
 | `make signoff` | from a clean checkout: the level to GDS, the whole `signoff run`, then `scripts/project_checks.sh`; outside CI |
 | `make project-checks` | the project's own checks on the final level: scan shift, four-state simulation, utilization and targets, clock insertion and skew at both corners |
 | `make bumps` | regenerates the IR feed points (`signoff/pearlite_dtu_bumps.toml`) from the floorplan's grid |
@@ -82,36 +83,38 @@ A stage reruns when the content of its inputs changes; `build/` may be a link to
 
 ## Status
 
-RTL freeze: the RTL in `rtl/` was frozen at commit `7e305b8`, the RTL of run r11. One change was made
-after it, with its reason from the sign-off setup report recorded in `b3e7cd9` and in `runs/`: the
-decoder's second increment is split between the check and sum cycles. A later RTL change needs a
-reason from a report, a review or a failing test, recorded the same way.
+RTL freeze: the RTL in `rtl/` was frozen at commit `7e305b8`, the RTL of run r11. Two changes were
+made after it, each with its reason from the sign-off setup report recorded in its commit and in
+`runs/`: the decoder's second increment split between the check and sum cycles (`b3e7cd9`, from r11's
+report), and the same increment from its carry-save form, one 2-operand add a cycle (`64a3970`, from
+r13's report: -67.0 ps on `increment3_low`). A later RTL change needs a reason from a report, a review
+or a failing test, recorded the same way.
 
 Closed: the specification, interface and review table in `doc/`; the reference model and its cases;
 the two protocol models (`make model`, outside CI); the whole RTL at full size with the 17 macros;
 the self-checking testbench (twelve runs, all passing); both mode SDCs; the flow from synthesis to GDS
 with scan replacement and stitching (again by clock leaf after the tree, behind the port buffers),
 floorplan, pins, region, power grid with macro grids, clock trees with the SRAMs on buffers of their
-own, routing and fill; coverage in CI; the whole sign-off run on the routed database of r13, both
-modes, slow and fast corners (`full5`, recorded in `runs/signoff.csv`), in which equivalence,
-crossings, gate simulation, power, IR drop, LVS and routing pass.
+own, routing, the ECO and fill; coverage in CI; `make signoff` from a clean clone to GDS and the whole
+sign-off run in both modes, slow, typical and fast corners (r16: a clean clone of `123d298`,
+fast-forwarded to `9819440` during detailed routing, before any stage that reads the changed files;
+see its record), in which equivalence, crossings, gate simulation, power, IR drop, LVS, DRC, routing,
+mutants and the project's checks (scan shift, four-state, utilization, targets, clocks at both
+corners) pass.
 
-Open, each in `signoff/pending` with its figure and cause:
-- setup at SS misses by 67 ps on the decoder's `increment3_low` (a three-operand add in the check
-  cycle, mapped as two adds in a row); its carry-save form stopped the global router (GRT-0229, an
-  edge usage below zero at the rx clock root) and was taken back;
-- hold at FF misses by up to 12 ps on five endpoints (`cpl_ready` and tracker paths);
-- the core tree's insertion is 363 ps at SS against 350 ps, and its register skew of 104 ps puts six
-  port registers 59 ps from the mean arrival against 47 ps;
-- twelve pins at 0.322 ns against the 0.32 ns slew limit at FF;
-- the ECO stage (`make eco`) repairs from a fresh global route, but its detailed routing on the routed
-  database did not get past pin access in 25 minutes on r11's database and was stopped, so it is not
-  part of the chain that `make signoff` builds;
-- `make signoff` has not been run from a clean checkout end to end: r13 was built from empty work and
-  stamp folders in the working tree by the same targets, and a clean clone's rebuild of the carry-save
-  form stopped in global routing.
+Open, each timing miss in `signoff/pending` with its figure and cause:
+- setup at SS misses by 37.9 ps on 59 endpoints of the walker's increment paths (r13: 67.0 ps on the
+  decoder, now fixed by its carry-save form);
+- hold misses by 2.3 to 5.6 ps on one or two scan-input paths a corner, rerouted by the ECO;
+- the ECO's detailed routing rebuilt the whole routing, not only the freed nets, and stopped at its
+  20-iteration limit with 1,453 violations in the router's count (736 shorts, 509 end-of-line
+  keep-outs, 112 spacing; `6_eco_drc.rpt`). Sign-off's `routing`, its `drc` on 98 of 486 windows and
+  LVS passed, so the command did not see them; they are not taken as clean here. The routed database
+  before the ECO had none (r16, `5_route_drc.rpt`);
+- the ECO's first detailed routing stopped on a pin without access point (DRT-1231); the scripted
+  retry freed that cell's and its neighbours' nets and went on.
 
-Mutants: of the three survivors of the first sign-off run, the payload buffer's occupancy mutant is
+Mutants: of the three survivors of the first sign-off run (r11), the payload buffer's occupancy mutant is
 killed by the buffer-fill pass of the stalls run. The flush mutant (`done_seen` held low) changes only
 when `rx_tready` rises again after a second reset, which the specification bounds only as an
 estimate, and the decoder mutant that captures the datatype lengths in every cycle is equivalent at
