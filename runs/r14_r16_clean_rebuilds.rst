@@ -77,7 +77,8 @@ clocks_slow and clocks_fast all pass. ``core_clk`` registers 265.8 to 327.1 ps a
 r13: 259.8 to 363.4 ps), ``rx_clk`` 193.4 to 220.2 ps; 0 of 94,445 cells SLVT.
 
 With the pending list of this commit in the clone, a run of slack, clocks and electrical alone
-(``pendcheck16``) was started to confirm that every miss is listed; see the README for its result.
+(``pendcheck16``) read ``PASS electrical, OPEN slack, PASS clocks``: every miss of the run stands in
+the list, and no row is left that nothing fails under.
 
 What is not clean
 -----------------

@@ -102,7 +102,8 @@ see its record), in which equivalence, crossings, gate simulation, power, IR dro
 mutants and the project's checks (scan shift, four-state, utilization, targets, clocks at both
 corners) pass.
 
-Open, each timing miss in `signoff/pending` with its figure and cause:
+Open, each timing miss in `signoff/pending` with its figure and cause (a run of slack, clocks and
+electrical alone with this list, `pendcheck16`, read slack open and the other two passed):
 - setup at SS misses by 37.9 ps on 59 endpoints of the walker's increment paths (r13: 67.0 ps on the
   decoder, now fixed by its carry-save form);
 - hold misses by 2.3 to 5.6 ps on one or two scan-input paths a corner, rerouted by the ECO;
