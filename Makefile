@@ -16,8 +16,9 @@ FLOW_CONFIG    := flow/config.mk
 BACKEND_CONFIG := flow/backend.mk
 
 # The platform sets its own list. DFFHQx4 has no scan twin; RVT cells are loaded only because the
-# port driver of the specification is one.
-DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+# port driver of the specification is one. SLVT cells are loaded for the ECO's setup repair, which
+# alone may use them.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
@@ -117,13 +118,13 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(RESULTS)/6_pre_eco.$$ext; done
 
 # TIMING ECO
-# With the parasitics that the final stage extracted, the ECO repairs slew and hold on the routed
-# database and routes the nets it changed; the final report is then made again from its result,
-# and the GDS from that.
+# With the parasitics that the final stage extracted, the ECO repairs slew, setup and hold on the
+# routed database at SS, TT and FF and routes only the nets it changed; the final report is then made
+# again from its result, and the GDS from that.
 eco: $(RESULTS)/6_eco.done
 
 $(RESULTS)/6_eco.done: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_BACKEND) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@
 

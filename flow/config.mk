@@ -19,10 +19,13 @@ export CORNER               = WC
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The ECO also repairs hold at TT (CORNERS = slow typ fast on its command line).
+export TYP_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND   = slang
-export ASAP7_USE_VT         = LVT RVT
+# SLVT cells are loaded for the ECO's setup repair; every earlier stage has them in DONT_USE_CELLS.
+export ASAP7_USE_VT         = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE       =
 # The flow's area script maps for delay (map -B 0.9 after choices): at synthesis it gave +22 ps
@@ -32,9 +35,11 @@ export REMOVE_ABC_BUFFERS   = 1
 export SYNTH_HIERARCHICAL   = 0
 
 # FLOORPLAN
-export CORE_UTILIZATION     = 52
-export CORE_ASPECT_RATIO    = 1.513
-export CORE_MARGIN          = 2
+# The outline is fixed at netlist freeze: run r16's die and core, which the flow had sized at 52% of
+# the frozen netlist with an aspect ratio of 1.513 and 2 um margins (45,533 um2 of die). A change after
+# freeze then moves no macro or pin, and both revisions share one outline.
+export DIE_AREA             = 0 0 174.158 261.449
+export CORE_AREA            = 2 2 172.158 259.449
 export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 1

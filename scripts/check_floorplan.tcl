@@ -38,8 +38,18 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# THE FIXED OUTLINE
+# The die and core are fixed at netlist freeze (the flow settings' DIE_AREA and CORE_AREA); the die may
+# not exceed the specification's 45,600 um2.
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set fixed_die {0 0 174158 261449}
+set die_now [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+report_item outline_fixed [expr {$die_now eq $fixed_die}] "die $die_now, fixed $fixed_die (dbu)"
+report_item die_area [expr {$die_area <= 45600.0}] [format "%.0f um2 of die (at most 45,600)" $die_area]
+
 # UTILIZATION AT THE FLOORPLAN
-# The core is sized at 52% of the synthesized cells (scan flops included) and macros.
+# The fixed core holds the synthesized cells (scan flops included) and macros at about 52%.
 if {$stage eq "floorplan"} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -52,12 +62,11 @@ if {$stage eq "floorplan"} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  report_item utilization [expr {abs($utilization - 52.0) <= 1.5}] [format "%.1f%% of %.0f um2 at the floorplan (target 52%%)" $utilization $core_area]
+  report_item utilization [expr {abs($utilization - 52.0) <= 1.5}] [format "%.1f%% of the fixed core's %.0f um2 at the floorplan (target 52%%)" $utilization $core_area]
   finish
 }
 
 # THE PLACED DESIGN
-set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set ratio [expr {$die_height / $die_width}]

@@ -7,6 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 RESULTS=build/flow/results/asap7/pearlite_dtu/base
+REPORTS=build/flow/reports/asap7/pearlite_dtu/base
 LOGS=build/project_checks
 mkdir -p "$LOGS"
 passed=0
@@ -32,6 +33,7 @@ check scan_shift scripts/scan_shift_sim.sh "$RESULTS/6_final.v"
 check xprop scripts/xprop_sim.sh "$RESULTS/6_final.v"
 check utilization scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan "$RESULTS/2_1_floorplan.odb"
 check final_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/6_final.odb"
+check router scripts/check_router.py "$REPORTS/5_route_drc.rpt" "$REPORTS/6_eco_drc.rpt"
 check clocks_slow scripts/openroad_script.sh scripts/clock_report.tcl "$RESULTS/6_final.odb" "$RESULTS/6_final.spef" slow
 check clocks_fast scripts/openroad_script.sh scripts/clock_report.tcl "$RESULTS/6_final.odb" "$RESULTS/6_final.spef" fast
 

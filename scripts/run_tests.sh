@@ -37,9 +37,13 @@ flow_to_placement() {
 }
 
 floorplan_selftest() {
-  # A database with a completion pin moved into the free B0 segment must fail the check.
-  scripts/openroad_script.sh scripts/damage_pin.tcl "$RESULTS/3_place.odb" "$LOGS/damaged.odb" &&
-    ! scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$LOGS/damaged.odb"
+  # A database with a completion pin moved into the free B0 segment and a die off the fixed outline
+  # must fail the check on both items.
+  scripts/openroad_script.sh scripts/damage_pin.tcl "$RESULTS/3_place.odb" "$LOGS/damaged.odb" || return 1
+  if scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$LOGS/damaged.odb" > "$LOGS/damaged.log" 2>&1; then
+    return 1
+  fi
+  grep -q '^FAIL  b0_segment_free' "$LOGS/damaged.log" && grep -q '^FAIL  outline_fixed' "$LOGS/damaged.log"
 }
 
 flow_check_selftest() {
@@ -51,6 +55,18 @@ flow_check_selftest() {
     return 1
   fi
   grep -q '^FAIL  sdc_matches' "$LOGS/unmatched.log" && grep -q 'CHECK FAIL' "$LOGS/unmatched.log"
+}
+
+router_check_selftest() {
+  # The router check must fail on a report with one violation (the first record of run r16's ECO
+  # report, copied as it was written) and on a missing report, and pass on an empty one.
+  : > "$LOGS/clean_drc.rpt" || return 1
+  scripts/check_router.py "$LOGS/clean_drc.rpt" || return 1
+  if scripts/check_router.py tests/router/one_violation.rpt > "$LOGS/violation.log" 2>&1; then
+    return 1
+  fi
+  grep -q '^FAIL  tests/router/one_violation.rpt  1 violations' "$LOGS/violation.log" || return 1
+  ! scripts/check_router.py "$LOGS/no_such_report.rpt"
 }
 
 # FUNCTION AND FLOW, SIDE BY SIDE
@@ -77,6 +93,7 @@ check floorplan_utilization scripts/openroad_script.sh scripts/check_floorplan.t
 check floorplan_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/3_place.odb"
 check floorplan_check_fails_on_bad_pin floorplan_selftest
 check flow_check_fails_on_unmatched_sdc flow_check_selftest
+check router_check_fails_on_violation router_check_selftest
 check early signoff run signoff/pearlite_dtu.toml --early "$RESULTS/3_place.odb" -j 8 --out build/signoff/ci-early
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -63,3 +63,7 @@ min = 1000
 [[goal]]
 figure = "bench_write_beats_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 45600
