@@ -231,7 +231,10 @@ Stepping from one block to the next adds one of three increments to ``A``:
 
 A snapshot records the loop state at message byte ``16384*k``: the byte in block ``b``, the indices
 ``i1``, ``i2``, ``i3`` and the block's host address ``A``. The host computes and writes the snapshots of
-each message after posting it. The decoder checks each one against the message's datatype.
+each message after posting it. The decoder checks each one against the message's datatype, which it
+reads once for each snapshot packet and whose block length and counts it captures for every beat. These
+equal the datatype memory's read data until the packet is done, because no engine read is granted and no
+datatype is written while the decoder runs.
 
 
 Fast-forward engine
@@ -632,9 +635,54 @@ came from the pointers before the flush (a four-state gate simulation showed it 
 by another, so the last flush always ends after the release.
 
 After the drain, the handshake makes four synchronizer crossings (``cmd`` up, ``done`` up, ``cmd`` down,
-``done`` down), each two to three cycles of the receiving clock, and the four-cycle hold follows, so
-``rx_tready`` can rise about 16 to 20 ns after the drain (estimate). The testbench runs each reset alone and both together at the minimum length, from a
-random start state, in each cycle of a transfer between the clocks and in mid-traffic.
+``done`` down), each two to three edges of the receiving clock, and the four-cycle hold follows. A core
+reset leaves the core side drained as soon as it ends, so after a core reset the time until ``rx_tready``
+rises depends on the two clocks alone. The table counts it in edges, each strictly after the event
+before, with two edges for each synchronizer as in RTL simulation. It holds for a core reset alone, with
+an rx reset, and for a second core reset that lands in the flush of an earlier reset of either domain,
+provided no rx reset ends more than two rx cycles after ``core_rst_n`` rises. A later rx reset can let
+the rx side see ``cmd`` while it is still in reset, and another round follows.
+
+.. list-table:: ``rx_tready`` after a core reset
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Step
+     - Event
+     - Edge
+   * - 1
+     - ``cmd`` forced low
+     - 3rd ``core_clk`` edge after ``core_rst_n`` falls
+   * - 2
+     - ``done`` low
+     - at the latest the 3rd ``rx_clk`` edge after step 1
+   * - 3
+     - ``cmd`` rises
+     - 6th ``core_clk`` edge after ``core_rst_n`` rises, or the 3rd ``core_clk`` edge after step 2 if
+       that is later
+   * - 4
+     - ``done`` rises, the rx side clears
+     - 3rd ``rx_clk`` edge after step 3
+   * - 5
+     - ``cmd`` falls, the core side clears
+     - 3rd ``core_clk`` edge after step 4
+   * - 6
+     - ``done`` falls
+     - 3rd ``rx_clk`` edge after step 5
+   * - 7
+     - ``rx_tready`` rises
+     - 5th ``rx_clk`` edge after step 6
+
+Step 3 waits for step 2 only where the reset caught ``done`` high and, for a reset of the minimum length,
+the ``rx_clk`` period is more than 5/3 of the ``core_clk`` period (1.57 ns). At the specified clocks
+``rx_tready`` therefore rises at most 9 ``core_clk`` cycles plus 11 ``rx_clk`` cycles after
+``core_rst_n`` rises, 19.5 ns, whether the reset is the first or a second one. In silicon a metastable
+first flop adds one edge to each of the six crossings in steps 1 to 6 and to the release of the reset
+synchronizer, which gives at most 8 ``core_clk`` plus 17 ``rx_clk`` cycles, 24.5 ns. The testbench holds
+every core reset that the table covers to its steps, counted from the reset pins, and fails where
+``rx_tready`` rises later. It runs each reset alone and both together at the minimum length, from a
+random start state, in each cycle of a transfer between the clocks and in mid-traffic, and a core reset
+over the flush of a first reset with ``rx_clk`` slowed to 1.6 and 2.2 ns.
 
 At power-up both resets are applied with every flop at a random value. The core FSM resets into STOP,
 ``cmd`` is 0 in STOP, and ``done`` follows it to 0 through its synchronizer, so the handshake reaches

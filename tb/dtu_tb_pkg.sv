@@ -7,6 +7,7 @@ package dtu_tb_pkg;
   real             rx_period_ns = 1.0;
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
   int              errors = 0;
+  int              datatype_hold_checks = 0;  // snapshot checks seen by the decoder's white-box check
 
   // Time in ns whatever the time unit of the build.
   function automatic real now_ns();

@@ -58,6 +58,23 @@ module dtu_tb_protocol_checker (
   int  rx_handshakes_in_reset;
   int  core_handshakes_in_reset;
 
+  // FLUSH TIME AFTER A CORE RESET
+  localparam int KEPT_EDGES = 512;
+
+  longint rx_edges [$];
+  longint core_edges [$];
+  bit     rx_edges_dropped;
+  bit     core_edges_dropped;
+  longint core_fall_ps;
+  longint core_rise_ps;
+  longint rx_rise_ps;
+  longint ready_rise_ps;
+  bit     flush_timed;       // a core reset has ended and its flush time is not yet judged
+  bit     ready_risen;
+  int     flush_checks;
+  int     flush_unchecked;
+  longint flush_slack_ps;    // least margin to the bound over the checks
+
   initial begin
     rx_high_edges = 0;
     core_high_edges = 0;
@@ -78,6 +95,167 @@ module dtu_tb_protocol_checker (
     cpl_held = '0;
     rx_handshakes_in_reset = 0;
     core_handshakes_in_reset = 0;
+    core_fall_ps = 0;
+    core_rise_ps = 0;
+    rx_rise_ps = 0;
+    ready_rise_ps = 0;
+    flush_timed = 0;
+    ready_risen = 0;
+    flush_checks = 0;
+    flush_unchecked = 0;
+    flush_slack_ps = 1000000;
+    rx_edges_dropped = 0;
+    core_edges_dropped = 0;
+  end
+
+  function automatic longint now_ps();
+    return longint'($rtoi($realtime / 1.0ps + 0.5));
+  endfunction
+
+  // The k-th edge of a clock strictly after a time: -1 while it is still to come, -2 where the time
+  // is older than the edges kept. An edge at the same time as the event is not counted, which gives
+  // the later of the two orders that the simulator may take.
+  function automatic longint edge_after(bit rx, longint time_ps, int k);
+    int size;
+    int first;
+    longint edge_ps;
+    size = rx ? rx_edges.size() : core_edges.size();
+    if (size == 0)
+      return -1;
+    if ((rx ? rx_edges_dropped : core_edges_dropped) && time_ps < (rx ? rx_edges[0] : core_edges[0]))
+      return -2;
+    first = -1;
+    for (int i = size - 1; i >= 0; i--) begin
+      edge_ps = rx ? rx_edges[i] : core_edges[i];
+      if (edge_ps <= time_ps)
+        break;
+      first = i;
+    end
+    if (first < 0 || first + k - 1 >= size)
+      return -1;
+    return rx ? rx_edges[first + k - 1] : core_edges[first + k - 1];
+  endfunction
+
+  // Time by which rx_tready must have risen after a core reset, by the steps of the flush handshake
+  // that the specification gives under Flush handshake, or -1 while an edge it needs is still to come.
+  // The command rises on the sixth core edge after the pin rises, or later where the reset caught the
+  // done level high: the command is forced low on the third core edge after the pin falls, done
+  // follows it on the third rx edge and the core sees it on the third core edge after that.
+  function automatic longint flush_deadline(output bit valid);
+    longint command_early;
+    longint command_late;
+    longint command_low;
+    longint done_low;
+    longint done_wait;
+    longint done_high;
+    longint clear_floor;
+    valid = 1;
+    command_early = edge_after(0, core_rise_ps, 6);
+    if (command_early < 0)
+      return -1;
+    command_late = command_early;
+    command_low = edge_after(0, core_fall_ps, 3);
+    if (command_low == -1)
+      return -1;
+    if (command_low >= 0) begin
+      done_low = edge_after(1, command_low, 3);
+      if (done_low < 0)
+        return -1;
+      done_wait = edge_after(0, done_low, 3);
+      if (done_wait < 0)
+        return -1;
+      if (done_wait > command_late)
+        command_late = done_wait;
+    end
+
+    // The rx side takes the command as its clear only once both of its reset views are released, four
+    // rx edges after each pin. A command seen earlier leaves the request set and another round follows,
+    // which the bound does not cover, so such a reset is not timed.
+    done_high = edge_after(1, command_early, 3);
+    if (done_high < 0)
+      return -1;
+    clear_floor = edge_after(1, core_rise_ps, 5);
+    if (clear_floor < 0)
+      return -1;
+    if (done_high < clear_floor)
+      valid = 0;
+    clear_floor = edge_after(1, rx_rise_ps, 5);
+    if (clear_floor == -1)
+      return -1;
+    if (clear_floor >= 0 && done_high < clear_floor)
+      valid = 0;
+
+    done_high = edge_after(1, command_late, 3);
+    if (done_high < 0)
+      return -1;
+    command_low = edge_after(0, done_high, 3);
+    if (command_low < 0)
+      return -1;
+    done_low = edge_after(1, command_low, 3);
+    if (done_low < 0)
+      return -1;
+    return edge_after(1, done_low, 5);
+  endfunction
+
+  always @(posedge rx_tready) begin
+    if (flush_timed && !ready_risen) begin
+      ready_rise_ps = now_ps();
+      ready_risen = 1;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_fall_ps = now_ps();
+    flush_timed = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_ps = now_ps();
+    flush_timed = 1;
+    ready_risen = 0;
+  end
+
+  always @(negedge rx_rst_n) begin
+    if (flush_timed) begin
+      flush_unchecked++;
+      flush_timed = 0;
+    end
+  end
+
+  always @(posedge rx_rst_n)
+    rx_rise_ps = now_ps();
+
+  always @(posedge core_clk) begin
+    core_edges.push_back(now_ps());
+    if (core_edges.size() > KEPT_EDGES) begin
+      void'(core_edges.pop_front());
+      core_edges_dropped = 1;
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    longint deadline;
+    bit valid;
+    rx_edges.push_back(now_ps());
+    if (rx_edges.size() > KEPT_EDGES) begin
+      void'(rx_edges.pop_front());
+      rx_edges_dropped = 1;
+    end
+    if (flush_timed && rx_rst_n) begin
+      deadline = flush_deadline(valid);
+      if (deadline >= 0 && !valid) begin
+        flush_unchecked++;
+        flush_timed = 0;
+      end else if (deadline >= 0 && deadline < now_ps()) begin
+        flush_checks++;
+        if (!ready_risen || ready_rise_ps > deadline)
+          report_error($sformatf("rx_tready was still low at %0.3f ns, the flush bound after the core reset that ended at %0.3f ns",
+                                 real'(deadline) / 1000.0, real'(core_rise_ps) / 1000.0));
+        else if (deadline - ready_rise_ps < flush_slack_ps)
+          flush_slack_ps = deadline - ready_rise_ps;
+        flush_timed = 0;
+      end
+    end
   end
 
   // RX PORT

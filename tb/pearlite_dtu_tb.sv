@@ -651,6 +651,23 @@ module pearlite_dtu_tb;
           add_pass("reset_phases", $sformatf("rx_clk 1.6 ns: core reset, core reset %0d.%0d cycles later",
                                              step / 4, 25 * (step % 4)), pass);
         end
+
+        // The same with rx_clk at 2.2 ns, from 2 to 8 rx cycles. Here the done level of the first flush
+        // can still be high when the core leaves the second reset, so the core must wait for it to fall
+        // before its next command. The protocol checker times rx_tready against the flush bound.
+        pass.rx_period_ps = 12'd2200;
+        for (int step = 8; step < 32; step++) begin
+          pass.second_delay = 8'(step / 4);
+          pass.second_quarter = 2'(step % 4);
+          pass.reset_rx = 1;
+          pass.reset_core = 0;
+          add_pass("reset_phases", $sformatf("rx_clk 2.2 ns: rx reset, core reset %0d.%0d cycles later",
+                                             step / 4, 25 * (step % 4)), pass);
+          pass.reset_rx = 0;
+          pass.reset_core = 1;
+          add_pass("reset_phases", $sformatf("rx_clk 2.2 ns: core reset, core reset %0d.%0d cycles later",
+                                             step / 4, 25 * (step % 4)), pass);
+        end
       end
       "responses": begin
         pass = quiet_pass();
@@ -705,6 +722,12 @@ module pearlite_dtu_tb;
   endfunction
 
   task automatic finish_run();
+    $display("FLUSH BOUND %0d core resets timed, least margin %0.3f ns, %0d not timed",
+             u_checker.flush_checks, real'(u_checker.flush_slack_ps) / 1000.0, u_checker.flush_unchecked);
+    if (u_checker.flush_checks == 0)
+      report_error("no core reset was timed against the flush bound");
+    if (datatype_hold_checks > 0)
+      $display("DATATYPE HOLD %0d snapshot checks against the captured datatype", datatype_hold_checks);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
