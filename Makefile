@@ -61,7 +61,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,final,flow/scripts/final_pre.tcl))
-$(eval $(call stamp,eco,flow/scripts/eco.tcl))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route.tcl))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -123,8 +123,19 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 # again from its result, and the GDS from that.
 eco: $(RESULTS)/6_eco.done
 
+# The repair writes a checkpoint; each routing attempt is a session of its own, since a router run
+# that stops on a pin without access point (DRT-1231) leaves no wire in its database. An attempt that
+# fails for another reason, or the fifth, ends the stage.
+ECO_ROUTE = ECO_ROUTE_START=6_eco_unrouted.odb ECO_ROUTE_SDC=6_pre_eco.sdc ECO_ROUTE_ACCESS=6_eco_access.txt \
+	ECO_ROUTE_DRC=6_eco_drc.rpt
+
 $(RESULTS)/6_eco.done: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	for attempt in 1 2 3 4 5; do \
+	  if $(ECO_ROUTE) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_eco_route_$$attempt; then break; fi; \
+	  test $$attempt -lt 5 && test $$(wc -l < $(RESULTS)/6_eco_access.txt) -ge $$attempt || exit 1; \
+	done
 	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@
 
@@ -145,22 +156,34 @@ early: $(RESULTS)/3_place.odb
 bumps: $(RESULTS)/2_floorplan.odb
 	scripts/openroad_script.sh scripts/bump_sources.tcl $< signoff/pearlite_dtu_bumps.toml
 
+# B0 REVISION, PICTURES AND HAND-OFF VIEWS
+include flow/b0.mk
+include flow/image.mk
+include flow/handoff.mk
+
 # SIGN-OFF
-# From a clean checkout: the level to GDS, the whole sign-off run, then the project's own scripts.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
+# From a clean checkout: A0 to GDS, B0 from A0's routed database, the whole sign-off run of each, the
+# project's own checks of each, and B0's disturbance report. SIGNOFF_ARGS=--record writes the runs'
+# figures to runs/signoff.csv, for the record check of later runs.
 SIGNOFF_OUT  := $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(B0_RESULTS)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/pearlite_dtu.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff/full.log 2>&1; \
 		echo $$? > $(BUILD)/signoff/full.status
-	scripts/project_checks.sh; echo $$? > $(BUILD)/signoff/project.status
-	@tail -n 1 $(BUILD)/signoff/full.log
-	@test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(BUILD)/signoff/project.status)" = 0
+	scripts/project_checks.sh A0; echo $$? > $(BUILD)/signoff/project.status
+	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_B0_ARGS="$(SIGNOFF_ARGS)"; echo $$? > $(BUILD)/signoff/b0_run.status
+	scripts/project_checks.sh B0; echo $$? > $(BUILD)/signoff/project_b0.status
+	$(MAKE) --no-print-directory b0-disturbance; echo $$? > $(BUILD)/signoff/disturbance.status
+	@tail -n 1 $(BUILD)/signoff/full.log $(BUILD)/signoff/b0.log
+	@for status in full project b0_run project_b0 disturbance; do \
+	  echo "$$status: $$(cat $(BUILD)/signoff/$$status.status)"; done
+	@for status in full project b0_run project_b0 disturbance; do \
+	  test "$$(cat $(BUILD)/signoff/$$status.status)" = 0 || exit 1; done
 
 project-checks: $(RESULTS)/6_final.gds
-	scripts/project_checks.sh
+	scripts/project_checks.sh A0
 
 # VERIFICATION
 bench:

@@ -1,4 +1,5 @@
-# Usage: scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan|placed DATABASE.odb
+# Usage: scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan|placed|b0 DATABASE.odb
+# 'placed' judges an A0 database, 'b0' a B0 one (the completion pins in the upper quarter of the east edge).
 # Prints one line per item and ends with CHECK PASS or CHECK FAIL (exit 1).
 
 set failures 0
@@ -17,8 +18,8 @@ proc report_item {name ok detail} {
 
 set argv $::env(SCRIPT_ARGS)
 lassign $argv stage database
-if {$stage ni {floorplan placed} || ![file exists $database]} {
-  puts "usage: check_floorplan.tcl floorplan|placed DATABASE.odb"
+if {$stage ni {floorplan placed b0} || ![file exists $database]} {
+  puts "usage: check_floorplan.tcl floorplan|placed|b0 DATABASE.odb"
   puts "CHECK FAIL"
   exit 1
 }
@@ -111,7 +112,7 @@ foreach bterm [$block getBTerms] {
     rx_*     { set want west }
     host_*   { set want east }
     core_*   { set want east }
-    cpl_*    { set want south }
+    cpl_*    { set want [expr {$stage eq "b0" ? "east" : "south"}] }
     default  { set want north }
   }
   if {$side ne $want} {
@@ -119,7 +120,8 @@ foreach bterm [$block getBTerms] {
   }
   set y_middle [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
   set x_middle [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
-  if {$side eq "east" && $y_middle > [$die yMin] + 0.75 * [$die dy]} {
+  set upper [expr {$side eq "east" && $y_middle > [$die yMin] + 0.75 * [$die dy]}]
+  if {$upper != ($stage eq "b0" && [string match cpl_* $name])} {
     incr b0_intruders
   }
   if {$side eq "south" && $x_middle < [$die xMin] + 0.5 * [$die dx]} {
@@ -128,7 +130,11 @@ foreach bterm [$block getBTerms] {
 }
 report_item pins_placed [expr {$unplaced == 0}] "$unplaced ports without a pin"
 report_item pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] on a wrong edge [lrange $wrong 0 5]"
-report_item b0_segment_free [expr {$b0_intruders == 0}] "$b0_intruders pins in the upper quarter of the east edge"
+if {$stage eq "b0"} {
+  report_item b0_segment [expr {$b0_intruders == 0}] "$b0_intruders pins misplaced: the upper quarter of the east edge holds the completion pins alone"
+} else {
+  report_item b0_segment_free [expr {$b0_intruders == 0}] "$b0_intruders pins in the upper quarter of the east edge"
+}
 report_item completion_east_half [expr {$south_west == 0}] "$south_west completion pins on the west half of the south edge"
 
 foreach clock {rx_clk core_clk} {

@@ -1,14 +1,33 @@
 #!/usr/bin/env bash
-# Usage: scripts/project_checks.sh
-# The project's own checks on the final level, run by make signoff beside the sign-off command.
-# Each writes its log under build/project_checks/; the last line counts them. A check that cannot
-# run fails.
+# Usage: scripts/project_checks.sh [A0|B0]
+# The project's own checks on the final database of a revision, run by make signoff beside the
+# sign-off command. Each writes its log under build/project_checks/REVISION/; the last line counts
+# them. A check that cannot run fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-RESULTS=build/flow/results/asap7/pearlite_dtu/base
-REPORTS=build/flow/reports/asap7/pearlite_dtu/base
-LOGS=build/project_checks
+LEVEL=${1:-A0}
+BASE=build/flow/results/asap7/pearlite_dtu/base
+case "$LEVEL" in
+  A0)
+    RESULTS=$BASE
+    REPORTS=build/flow/reports/asap7/pearlite_dtu/base
+    ROUTER_REPORTS=("$REPORTS/5_route_drc.rpt" "$REPORTS/6_eco_drc.rpt")
+    ;;
+  B0)
+    RESULTS=build/flow/results/asap7/pearlite_dtu/b0
+    REPORTS=build/flow/reports/asap7/pearlite_dtu/b0
+    # B0 is A0's routed database after A0's ECO, plus its own round.
+    ROUTER_REPORTS=("build/flow/reports/asap7/pearlite_dtu/base/5_route_drc.rpt"
+      "build/flow/reports/asap7/pearlite_dtu/base/6_eco_drc.rpt" "$REPORTS/6_b0_drc.rpt")
+    ;;
+  *)
+    echo "usage: scripts/project_checks.sh [A0|B0]"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+LOGS=build/project_checks/$LEVEL
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -31,9 +50,12 @@ check() {
 
 check scan_shift scripts/scan_shift_sim.sh "$RESULTS/6_final.v"
 check xprop scripts/xprop_sim.sh "$RESULTS/6_final.v"
-check utilization scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan "$RESULTS/2_1_floorplan.odb"
-check final_targets scripts/openroad_script.sh scripts/check_floorplan.tcl placed "$RESULTS/6_final.odb"
-check router scripts/check_router.py "$REPORTS/5_route_drc.rpt" "$REPORTS/6_eco_drc.rpt"
+# Both revisions share A0's floorplan.
+check utilization scripts/openroad_script.sh scripts/check_floorplan.tcl floorplan "$BASE/2_1_floorplan.odb"
+STAGE=placed
+[ "$LEVEL" = B0 ] && STAGE=b0
+check final_targets scripts/openroad_script.sh scripts/check_floorplan.tcl $STAGE "$RESULTS/6_final.odb"
+check router scripts/check_router.py "${ROUTER_REPORTS[@]}"
 check clocks_slow scripts/openroad_script.sh scripts/clock_report.tcl "$RESULTS/6_final.odb" "$RESULTS/6_final.spef" slow
 check clocks_fast scripts/openroad_script.sh scripts/clock_report.tcl "$RESULTS/6_final.odb" "$RESULTS/6_final.spef" fast
 

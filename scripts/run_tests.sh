@@ -94,7 +94,11 @@ check floorplan_targets scripts/openroad_script.sh scripts/check_floorplan.tcl p
 check floorplan_check_fails_on_bad_pin floorplan_selftest
 check flow_check_fails_on_unmatched_sdc flow_check_selftest
 check router_check_fails_on_violation router_check_selftest
+check b0_disturbance_fails_on_bad_databases scripts/b0_disturbance_selftest.sh "$LOGS/b0_disturbance"
 check early signoff run signoff/pearlite_dtu.toml --early "$RESULTS/3_place.odb" -j 8 --out build/signoff/ci-early
+# The B0 budgets and constraints on the same placement, so that a port that cannot meet them is seen
+# on every change.
+check early_b0 signoff run signoff/pearlite_dtu_b0.toml --early "$RESULTS/3_place.odb" -j 8 --out build/signoff/ci-early-b0
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

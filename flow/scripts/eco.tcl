@@ -12,6 +12,7 @@
 # for the nets without wires, and keeps the wires of all others as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_pre_eco.odb 6_pre_eco.sdc
+source $::env(PROJECT_ROOT)/flow/scripts/eco_lib.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -41,14 +42,10 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  dict set before [$inst getName] [list [$inst getLocation] [$master getName] [$master getWidth]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
   }
-  return [lsort $pins]
+  dict set before [$inst getName] [list [$inst getLocation] [$master getName] [$master getWidth]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -57,33 +54,33 @@ foreach net [$block getNets] {
   }
 }
 
+# REPAIR
+# The cells on every path with less than 15 ps of setup slack are swapped for their SLVT twins (the
+# specification allows 28% of the cells in SLVT); then slew repair, setup repair with 15 ps of margin
+# for what is left, and hold repair with 8 ps at every corner. A cell and its SLVT twin share
+# footprint and pins, so a swap moves no cell and needs no new wire. The flow's repair_timing made no
+# threshold swap when SLVT cells were merely allowed (tried on r16's database), so the swap is done
+# here by path; on r16's database 923 swaps took setup from -32.0 to +18.2 ps. The swaps come before
+# the incremental global routing opens, which would take their nets as changed and destroy their
+# wires.
+set slvt_swaps [swap_paths_to_slvt $block 15 4]
+puts "eco: $slvt_swaps cells swapped to SLVT"
+report_worst_slack -max -digits 1
 remove_fillers
 global_route -start_incremental -allow_congestion
-
-# REPAIR
-# Slew first, then setup with 15 ps of margin, then hold with 8 ps at every corner. SLVT cells are
-# free to the setup repair alone: a cell and its SLVT twin share their footprint and pins, so a swap
-# needs no new wire (the specification allows 28% of the cells in SLVT). Hold repair takes no SLVT
-# cell, since the faster cell works against it.
-set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 15 -max_passes 50 -verbose
-set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 8 -verbose
 puts "eco: after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {cap slew fanout} -digits 1
 
 # WHAT CHANGED
 # A cell swapped for its twin of another threshold keeps its place and wires. A new cell, or one
 # resized to another footprint, is placed again; every other cell stays locked meanwhile. The moving
 # cells keep one site free on each side, so that none abuts a routed cell whose pin it could cut off
 # from every access point.
-proc base_name {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
 set swapped 0
 set resized 0
 set added 0
@@ -142,57 +139,7 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-proc cells_beside {insts rows reach_x reach_y} {
-  set found [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    dict for {y cells} $rows {
-      if {$y < $y0 - 2 * $reach_y || $y > $y1} {
-        continue
-      }
-      foreach cell $cells {
-        lassign $cell cx0 cx1 other
-        set obox [$other getBBox]
-        if {$cx1 >= $x0 && $cx0 <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          dict set found [$other getName] $other
-        }
-      }
-    }
-  }
-  return $found
-}
-proc nets_of {insts} {
-  set nets [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-proc free_wires {nets} {
-  set freed 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr freed
-    }
-  }
-  return $freed
-}
+set rows [cells_by_row $block]
 set neighbours [cells_beside $touched $rows $reach_x $reach_y]
 set count [free_wires [nets_of [concat $touched [dict values $neighbours]]]]
 set repinned {}
@@ -209,73 +156,8 @@ set count [expr {$count + [free_wires $repinned]}]
 puts "eco: [llength $touched] cells new, resized or moved, [dict size $neighbours] cells beside them, [llength $repinned] nets whose pins changed; $count wires destroyed"
 global_route -end_incremental -allow_congestion
 
-# GUIDES
-# The router routes every net that has guides. Only the nets without wires keep theirs, so that all
-# others keep their wires as they are.
-proc keep_guides_of_unrouted {block} {
-  set unrouted 0
-  set unguided {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } else {
-      incr unrouted
-      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unguided [$net getName]
-      }
-    }
-  }
-  if {[llength $unguided]} {
-    puts "eco: [llength $unguided] nets without wires have no guides: [lrange $unguided 0 9]"
-  }
-  return $unrouted
-}
-
-# DETAILED ROUTING
-# Where a pin has no access point, the nets of its cell and of the cells beside it are routed again
-# too (their wires destroyed, the nets marked for the incremental global router by reconnecting one
-# pin), and the router runs again, at most five times.
-set attempt 0
-while {1} {
-  incr attempt
-  puts "eco: detailed routing, attempt $attempt, [keep_guides_of_unrouted $block] nets to route"
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 30 -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco: detailed routing failed: $message"
-  }
-  # The message gives the name as the database holds it, brackets escaped.
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no cell $inst_name for the pin $pin without access"
-  }
-  set around [nets_of [concat [list $inst] [dict values [cells_beside [list $inst] $rows $reach_x $reach_y]]]]
-  global_route -start_incremental -allow_congestion
-  set freed [free_wires $around]
-  foreach net $around {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  puts "eco: $pin has no access point; the $freed nets of $inst_name and the cells beside it are routed again"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# CHECKPOINT
+# A detailed routing run that stops on an error leaves the database without any wire, so the routing
+# runs in sessions of its own (eco_route.tcl) from this database, which holds every guide.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
+close [open $::env(RESULTS_DIR)/6_eco_access.txt w]

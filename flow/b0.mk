@@ -1,0 +1,55 @@
+# B0 REVISION
+# A script on A0's routed database, run as the flow's variant b0 beside A0's results: the completion
+# pins move to the free upper segment of the east edge and the nets that the move and the B0 port
+# budgets touch are repaired and routed. The flow's final report and GDS steps then run on its result.
+B0_RESULTS   := $(FLOW_WORK)/results/asap7/pearlite_dtu/b0
+B0_REPORTS   := $(FLOW_WORK)/reports/asap7/pearlite_dtu/b0
+B0_SDC       := constraints/pearlite_dtu_b0_func.sdc
+B0_INPUTS    := flow/scripts/b0.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route.tcl flow/scripts/final_pre.tcl $(B0_SDC) constraints/pearlite_dtu_b0_shift.sdc \
+	constraints/pearlite_dtu_func.sdc constraints/pearlite_dtu_common.sdc
+
+# The start is A0's database after its ECO, with the SPEF that its final report extracted.
+ORFS_B0 = B0_START_ODB=$(RESULTS)/6_final.odb B0_START_SPEF=$(RESULTS)/6_final.spef B0_SDC=$(CURDIR)/$(B0_SDC) \
+	$(ORFS_BACKEND) FLOW_VARIANT=b0 PROJECT_SDC=$(CURDIR)/$(B0_SDC)
+
+$(eval $(call stamp,b0,$(B0_INPUTS)))
+
+# The script writes a checkpoint; the routing attempts run as A0's ECO routing does.
+B0_ROUTE = ECO_ROUTE_START=6_b0_unrouted.odb ECO_ROUTE_SDC=6_b0_unrouted.sdc ECO_ROUTE_ACCESS=6_b0_access.txt \
+	ECO_ROUTE_DRC=6_b0_drc.rpt
+
+.PHONY: b0 b0-disturbance signoff-b0
+
+b0: $(B0_RESULTS)/6_final.gds
+
+# A0's GDS is written after its ECO, so its final database is complete once the GDS exists.
+$(B0_RESULTS)/6_b0.done: $(RESULTS)/6_final.gds $(RESULTS)/6_eco.done $(STAMPS)/b0.sha
+	$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0.tcl RUN_LOG_NAME_STEM=6_b0
+	for attempt in 1 2 3 4 5; do \
+	  if $(B0_ROUTE) $(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_b0_route_$$attempt; then break; fi; \
+	  test $$attempt -lt 5 && test $$(wc -l < $(B0_RESULTS)/6_b0_access.txt) -ge $$attempt || exit 1; \
+	done
+	$(ORFS_B0) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
+	touch $@
+
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_b0.done
+	$(ORFS_B0) do-gds
+
+# DISTURBANCE
+# The instances that B0 added, removed, resized and moved, and the clock tree difference from A0.
+b0-disturbance: $(B0_RESULTS)/6_final.gds
+	@mkdir -p $(B0_REPORTS)
+	set -o pipefail; scripts/openroad_script.sh scripts/b0_disturbance.tcl $(RESULTS)/6_final.odb $(B0_RESULTS)/6_final.odb \
+		| tee $(B0_REPORTS)/b0_disturbance.rpt | grep -E '^(b0_disturbance|clock|DISTURBANCE)'
+
+# SIGN-OFF
+SIGNOFF_B0_OUT  := $(BUILD)/signoff/b0
+SIGNOFF_B0_ARGS ?=
+
+signoff-b0: $(B0_RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/pearlite_dtu_b0.toml -j $(FLOW_THREADS) --out $(SIGNOFF_B0_OUT) $(SIGNOFF_B0_ARGS) > $(BUILD)/signoff/b0.log 2>&1; \
+		echo $$? > $(BUILD)/signoff/b0.status
+	@tail -n 1 $(BUILD)/signoff/b0.log
+	@test "$$(cat $(BUILD)/signoff/b0.status)" = 0

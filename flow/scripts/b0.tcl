@@ -1,0 +1,338 @@
+# B0 REVISION ON THE A0 ROUTED DATABASE
+# The completion stream moves from the south edge to the free upper segment of the east edge, and the
+# ingress stream and the host write outputs take the B0 budgets. The clock trees are held as they
+# are: repair only sizes and buffers data nets, only new, resized and moved cells are placed again,
+# and only the nets that changed are routed. The result is written as this variant's 6_1_fill.odb,
+# from which the flow's final report and GDS steps run.
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach variable {B0_START_ODB B0_START_SPEF B0_SDC} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    error "b0: $variable does not name a file"
+  }
+}
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_lib.tcl
+read_db $::env(B0_START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(B0_SDC)
+set_propagated_clock [all_clocks]
+# Hold repair covers the shift mode's scan paths too.
+unset_case_analysis [get_ports scan_en]
+
+# CLOCK TREES
+# The nets and cells of both trees, traced from the clock ports through buffers, inverters and clock
+# gates, are marked dont-touch while B0 runs, so that no repair sizes, buffers or moves them.
+set block [ord::get_db_block]
+set tree_nets {}
+set tree_cells {}
+set seen [dict create]
+set queue {}
+foreach name {core_clk rx_clk} {
+  lappend queue [[$block findBTerm $name] getNet]
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen net:[$net getName]]} {
+    continue
+  }
+  dict set seen net:[$net getName] 1
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend tree_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [dict exists $seen inst:[$inst getName]]} {
+      continue
+    }
+    if {[regexp {^ICG} $master_name] ? $pin_name ne "CLK" : ![regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
+      continue
+    }
+    dict set seen inst:[$inst getName] 1
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "b0: [llength [dict keys $seen inst:*]] clock tree cells and [llength [dict keys $seen net:*]] clock nets held"
+
+# STARTING POINT
+# Every cell's location and master, and every net's pins, so that the changed ones are found afterwards.
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  dict set before [$inst getName] [list [$inst getLocation] [$master getName] [$master getWidth]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# COMPLETION PINS
+# The pins take the layer of the host write pins on the same edge (M4), with the footprint of A0's
+# completion pins turned to face the east edge. They sit on every second track from the bottom of the
+# free segment, a quarter of the die height below the top. The pin nearest the completion port region
+# is cpl_ready, whose loads have the least slack; the outputs follow from the eastmost source up, so
+# that no two routes cross on their way north.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set pin_layer [[lindex [[lindex [[$block findBTerm host_wready] getBPins] 0] getBoxes] 0] getTechLayer]
+set a0_box [lindex [[lindex [[$block findBTerm cpl_valid] getBPins] 0] getBoxes] 0]
+set pin_depth [expr {max([$a0_box getDX], [$a0_box getDY])}]
+set pin_width [expr {min([$a0_box getDX], [$a0_box getDY])}]
+set grid [$block findTrackGrid $pin_layer]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set segment_bottom [expr {[$die yMin] + 0.75 * [$die dy]}]
+set first_track [expr {int(ceil(($segment_bottom - $track_origin) / double($track_step))) + 1}]
+
+# The port's own buffer, and the cell on its inner side that places the port in the order
+proc port_buffer {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+proc inner_x {port} {
+  set buffer [port_buffer $port]
+  if {$buffer eq "NULL"} {
+    set iterm [lindex [[$port getNet] getITerms] 0]
+    return [lindex [[$iterm getInst] getLocation] 0]
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal]} {
+          return [lindex [[$source getInst] getLocation] 0]
+        }
+      }
+    }
+  }
+  return [lindex [$buffer getLocation] 0]
+}
+set outputs {}
+foreach port [$block getBTerms] {
+  if {[string match cpl_* [$port getName]] && [$port getIoType] eq "OUTPUT"} {
+    lappend outputs [list [inner_x $port] $port]
+  }
+}
+set ordered [list [$block findBTerm cpl_ready]]
+foreach entry [lsort -integer -decreasing -index 0 $outputs] {
+  lappend ordered [lindex $entry 1]
+}
+
+# No other pin may stand in the segment that the completion pins take.
+set segment_top [expr {$track_origin + ($first_track + 2 * [llength $ordered]) * $track_step}]
+foreach port [$block getBTerms] {
+  if {[string match cpl_* [$port getName]]} {
+    continue
+  }
+  foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMax] >= [$die xMax] && [$box yMax] >= $segment_bottom && [$box yMin] <= $segment_top} {
+        error "b0: [$port getName] stands in the completion segment"
+      }
+    }
+  }
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_ports {}
+set index 0
+foreach port $ordered {
+  set center [expr {$track_origin + ($first_track + 2 * $index) * $track_step}]
+  incr index
+  set bpin [lindex [$port getBPins] 0]
+  foreach box [$bpin getBoxes] {
+    odb::dbBox_destroy $box
+  }
+  odb::dbBox_create $bpin $pin_layer [expr {[$die xMax] - $pin_depth}] [expr {$center - $pin_width / 2}] \
+    [$die xMax] [expr {$center + $pin_width / 2}]
+  # Reconnecting the port tells the router and the timer that its net changed.
+  set net [$port getNet]
+  $port disconnect
+  $port connect $net
+  lappend moved_ports $port
+
+  # The port buffer moves beside its pin; detailed placement finds it a legal site.
+  set buffer [port_buffer $port]
+  if {$buffer ne "NULL"} {
+    set x [expr {[$core xMax] - [[$buffer getMaster] getWidth] - 2 * $site_width}]
+    set y [expr {[$core yMin] + int(($center - [$core yMin]) / $row_height) * $row_height}]
+    $buffer setLocation $x $y
+  }
+}
+puts "b0: [llength $moved_ports] completion pins on [$pin_layer getName] from [format %.3f [expr {($track_origin + $first_track * $track_step) / double([$block getDbUnitsPerMicron])}]] um up the east edge"
+
+# PARASITICS
+# Placement estimates are made first, so that every net that the repair changes is estimated again as
+# it changes. A0's extraction then replaces the estimate on every net that it holds, at both corners,
+# which gives A0's timing under the B0 constraints. The estimator watches the database from here on,
+# so the pins and buffers are moved before it starts.
+# The nets that B0 adds or lengthens are estimated on M4 and M5, where the router takes the long
+# completion nets; the platform's signal average is 60% more resistive and would overstate their delay.
+set_wire_rc -signal -layers {M4 M5}
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(B0_START_SPEF)
+}
+puts "b0: A0 database under the B0 constraints"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# The nets of the moved pins and buffers are estimated again from their new places.
+set changed_nets [dict create]
+foreach port $moved_ports {
+  dict set changed_nets [[$port getNet] getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[lrange [dict get $before [$inst getName]] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set sta_net [sta::find_net $name]
+  if {$sta_net eq "NULL"} {
+    error "b0: the timer has no net $name"
+  }
+  est::estimate_parasitic_net $sta_net
+}
+puts "b0: [dict size $changed_nets] nets estimated again from the new pin and buffer places"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -to [get_ports {cpl_data[*] cpl_valid}] -format end
+report_checks -path_delay max -from [get_ports cpl_ready] -format end
+
+# REPAIR
+# Slew and capacitance first, then setup with 10 ps of margin and hold with 10 ps: sign-off extracts
+# afresh, and on A0 its hold differed from the flow's SPEF-based figure by up to 6 ps.
+# Between them, as in A0's ECO, the cells on every path with less than 10 ps of setup slack are
+# swapped for their SLVT twins, which share footprint and pins.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+puts "b0: [swap_paths_to_slvt $block 10 4] cells swapped to SLVT"
+repair_timing -setup -setup_margin 10 -max_passes 50 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+puts "b0: after the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# PLACEMENT OF THE CHANGED CELLS
+# A cell swapped for its twin of another threshold keeps its place and wires. New cells, cells resized
+# to another footprint and the moved port buffers are placed again, every other cell locked meanwhile.
+# The moving cells keep one site free on each side, so that none abuts a routed cell whose pin it
+# could cut off from every access point.
+set locked {}
+set added 0
+set swapped 0
+set resized 0
+set_placement_padding -global -left 0 -right 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    incr added
+    dpl::set_padding_inst $inst 1 1
+    continue
+  }
+  lassign [dict get $before $name] location old_master old_width
+  if {[$master getName] ne $old_master} {
+    if {[base_name [$master getName]] eq [base_name $old_master]} {
+      incr swapped
+    } else {
+      incr resized
+    }
+  }
+  if {[$master getWidth] != $old_width || [$inst getLocation] ne $location} {
+    dpl::set_padding_inst $inst 1 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "b0: $added cells added, $resized resized, $swapped swapped to another threshold"
+
+# NETS TO REROUTE
+# The nets of new, resized and moved cells and of the cells beside them, the nets whose pins changed
+# and the moved ports' nets.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {int(1.0 * $dbu)}]
+set reach_y [expr {int(0.3 * $dbu)}]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend touched $inst
+    continue
+  }
+  lassign [dict get $before $name] location old_master old_width
+  set master [[$inst getMaster] getName]
+  if {[$inst getLocation] ne $location || ($master ne $old_master && [base_name $master] ne [base_name $old_master])} {
+    lappend touched $inst
+  }
+}
+set rows [cells_by_row $block]
+set neighbours [cells_beside $touched $rows $reach_x $reach_y]
+set reroute [nets_of [concat $touched [dict values $neighbours]]]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend reroute $net
+  }
+}
+foreach port $moved_ports {
+  lappend reroute [$port getNet]
+}
+set freed [free_wires $reroute]
+puts "b0: [llength $touched] cells new, resized or moved, [dict size $neighbours] beside them; $freed wires destroyed"
+global_route -end_incremental -allow_congestion
+
+# CHECKPOINT
+# The clock trees are released, and the routing runs in sessions of its own (eco_route.tcl) from this
+# database, which holds every guide: a router run that stops on an error leaves no wire behind.
+foreach net $tree_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+set_case_analysis 0 [get_ports scan_en]
+orfs_write_db $::env(RESULTS_DIR)/6_b0_unrouted.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_b0_unrouted.sdc
+close [open $::env(RESULTS_DIR)/6_b0_access.txt w]

@@ -1,0 +1,145 @@
+# PROCEDURES OF THE ECO ROUNDS
+# Shared by the A0 ECO (eco.tcl), the B0 revision (b0.tcl) and their routing sessions (eco_route.tcl).
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc slvt_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+proc find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+proc swap_paths_to_slvt {block margin rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swapped 0
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        set slash [string last / $pin_name]
+        if {$slash < 0} {
+          continue
+        }
+        set inst [find_inst $block [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          incr swapped
+        }
+      }
+    }
+    puts "eco: threshold swap, round $round: [llength $paths] endpoints under $margin ps, $swapped cells swapped"
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+proc base_name {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+proc cells_beside {insts rows reach_x reach_y} {
+  set found [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    dict for {y cells} $rows {
+      if {$y < $y0 - 2 * $reach_y || $y > $y1} {
+        continue
+      }
+      foreach cell $cells {
+        lassign $cell cx0 cx1 other
+        set obox [$other getBBox]
+        if {$cx1 >= $x0 && $cx0 <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc free_wires {nets} {
+  set freed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  return $freed
+}
+
+# The router routes every net that has guides. Only the nets without wires keep theirs, so that all
+# others keep their wires as they are.
+proc keep_guides_of_unrouted {block} {
+  set unrouted 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } else {
+      incr unrouted
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+      }
+    }
+  }
+  if {[llength $unguided]} {
+    puts "eco: [llength $unguided] nets of several pins have neither wires nor guides: [lrange $unguided 0 9]"
+  }
+  return $unrouted
+}
+
+# Cells by row, for cells_beside
+proc cells_by_row {block} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}

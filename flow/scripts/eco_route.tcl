@@ -1,0 +1,61 @@
+# DETAILED ROUTING OF AN ECO ROUND
+# Routes the nets that an ECO round left without wires, from the round's checkpoint, and keeps every
+# other wire as it is. A run of the router that stops on an error leaves the database without any
+# wire, so each attempt is a session of its own: where a pin had no access point (DRT-1231), its name
+# is added to the round's access list, the session ends, and the next one routes the nets of that
+# pin's cell and of the cells beside it again too. The caller runs this script again while the list
+# grows.
+#   ECO_ROUTE_START  the checkpoint in the results folder (every guide kept)
+#   ECO_ROUTE_SDC    its constraints in the results folder
+#   ECO_ROUTE_ACCESS the access list (one pin a line)
+#   ECO_ROUTE_DRC    the router's report in the reports folder
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach variable {ECO_ROUTE_START ECO_ROUTE_SDC ECO_ROUTE_ACCESS ECO_ROUTE_DRC} {
+  if {![info exists ::env($variable)]} {
+    error "eco_route: $variable is not set"
+  }
+}
+load_design $::env(ECO_ROUTE_START) $::env(ECO_ROUTE_SDC)
+source $::env(PROJECT_ROOT)/flow/scripts/eco_lib.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {int(1.0 * $dbu)}]
+set reach_y [expr {int(0.3 * $dbu)}]
+
+# PINS WITHOUT ACCESS IN EARLIER ATTEMPTS
+set access_file $::env(RESULTS_DIR)/$::env(ECO_ROUTE_ACCESS)
+set stream [open $access_file]
+set pins [split [string trim [read $stream]] \n]
+close $stream
+set rows [cells_by_row $block]
+foreach pin $pins {
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [find_inst $block [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_route: no cell for the pin $pin without access"
+  }
+  set around [nets_of [concat [list $inst] [dict values [cells_beside [list $inst] $rows $reach_x $reach_y]]]]
+  puts "eco_route: $pin had no access point; [free_wires $around] nets of its cell and the cells beside it are routed again"
+}
+puts "eco_route: [keep_guides_of_unrouted $block] nets to route"
+
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_DRC) -droute_end_iter 30 -verbose 1
+} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] && $pin ni $pins} {
+    set stream [open $access_file a]
+    puts $stream $pin
+    close $stream
+    puts "eco_route: $pin has no access point; added to $access_file"
+  }
+  error "eco_route: detailed routing failed: $message"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
