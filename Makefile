@@ -26,6 +26,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
+# The ECO and every step after it also load the SLVT cells, which only its setup repair may use.
+ECO_VT = ASAP7_USE_VT="LVT RVT SLVT"
+
 # The stages after placement read the backend settings, which include the others.
 ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) \
@@ -130,19 +133,19 @@ ECO_ROUTE = ECO_ROUTE_START=6_eco_unrouted.odb ECO_ROUTE_SDC=6_pre_eco.sdc ECO_R
 	ECO_ROUTE_DRC=6_eco_drc.rpt
 
 $(RESULTS)/6_eco.done: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
-	$(ORFS_BACKEND) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_BACKEND) $(ECO_VT) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	for attempt in 1 2 3 4 5; do \
-	  if $(ECO_ROUTE) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	  if $(ECO_ROUTE) $(ORFS_BACKEND) $(ECO_VT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	      RUN_LOG_NAME_STEM=6_eco_route_$$attempt; then break; fi; \
 	  test $$attempt -lt 5 && test $$(wc -l < $(RESULTS)/6_eco_access.txt) -ge $$attempt || exit 1; \
 	done
-	$(ORFS_BACKEND) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
+	$(ORFS_BACKEND) $(ECO_VT) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@
 
 gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_eco.done
-	$(ORFS_BACKEND) do-gds
+	$(ORFS_BACKEND) $(ECO_VT) do-gds
 
 # CHECKS
 check-floorplan: $(RESULTS)/3_place.odb

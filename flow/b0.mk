@@ -10,7 +10,7 @@ B0_INPUTS    := flow/scripts/b0.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_ro
 
 # The start is A0's database after its ECO, with the SPEF that its final report extracted.
 ORFS_B0 = B0_START_ODB=$(RESULTS)/6_final.odb B0_START_SPEF=$(RESULTS)/6_final.spef B0_SDC=$(CURDIR)/$(B0_SDC) \
-	$(ORFS_BACKEND) FLOW_VARIANT=b0 PROJECT_SDC=$(CURDIR)/$(B0_SDC)
+	$(ORFS_BACKEND) $(ECO_VT) FLOW_VARIANT=b0 PROJECT_SDC=$(CURDIR)/$(B0_SDC)
 
 $(eval $(call stamp,b0,$(B0_INPUTS)))
 

@@ -24,8 +24,9 @@ export TYP_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND   = slang
-# SLVT cells are loaded for the ECO's setup repair; every earlier stage has them in DONT_USE_CELLS.
-export ASAP7_USE_VT         = LVT RVT SLVT
+# SLVT cells are loaded only from the ECO on (ECO_VT in the Makefile): with their Liberty loaded,
+# synthesis mapped another netlist (79,126 cells against 79,784) although they were barred.
+export ASAP7_USE_VT         = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE       =
 # The flow's area script maps for delay (map -B 0.9 after choices): at synthesis it gave +22 ps

@@ -34,7 +34,7 @@ define handoff_level
 $(BUILD)/handoff/$(1)/views.txt: $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_GDS) $(HANDOFF_SCRIPTS) $(SDC_FILES) \
 		$(foreach mode,$(HANDOFF_$(1)_MODES),$(lastword $(subst =, ,$(mode)))) flow/handoff.mk
 	@mkdir -p $(BUILD)/handoff
-	$(ORFS) $(addprefix print-,$(HANDOFF_FLOW_FILES)) > $(BUILD)/handoff/$(1).flow_files
+	$(ORFS) $(ECO_VT) $(addprefix print-,$(HANDOFF_FLOW_FILES)) > $(BUILD)/handoff/$(1).flow_files
 	HANDOFF_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/handoff_views.sh $(1) $(HANDOFF_DESIGN) \
 		$(BUILD)/handoff/$(1) $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_GDS) $(HANDOFF_$(1)_SIGNOFF) \
 		$(HANDOFF_$(1)_REPORTS) $(BUILD)/handoff/$(1).flow_files $(HANDOFF_$(1)_MODES)

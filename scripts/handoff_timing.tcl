@@ -66,7 +66,7 @@ proc is_macro {pin} {
   return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
 }
 
-# A macro with two clocks is one register to all_registers, so its clock pins are found by name.
+# A macro with two clocks is one register to all_registers, so its clock pins are taken from the macro.
 proc macro_clock_pins {clock} {
   global block
   set pins {}

@@ -13,6 +13,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_pre_eco.odb 6_pre_eco.sdc
 source $::env(PROJECT_ROOT)/flow/scripts/eco_lib.tcl
+# The SLVT cells join the database here; their Liberty comes with ECO_VT.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
