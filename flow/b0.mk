@@ -5,7 +5,7 @@
 B0_RESULTS   := $(FLOW_WORK)/results/asap7/pearlite_dtu/b0
 B0_REPORTS   := $(FLOW_WORK)/reports/asap7/pearlite_dtu/b0
 B0_SDC       := constraints/pearlite_dtu_b0_func.sdc
-B0_INPUTS    := flow/scripts/b0.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route.tcl flow/scripts/final_pre.tcl $(B0_SDC) constraints/pearlite_dtu_b0_shift.sdc \
+B0_INPUTS    := flow/scripts/b0.tcl flow/scripts/eco_lib.tcl flow/scripts/eco_route.tcl flow/eco_access_known.txt flow/scripts/final_pre.tcl $(B0_SDC) constraints/pearlite_dtu_b0_shift.sdc \
 	constraints/pearlite_dtu_func.sdc constraints/pearlite_dtu_common.sdc
 
 # The start is A0's database after its ECO, with the SPEF that its final report extracted.
@@ -26,9 +26,10 @@ b0: $(B0_RESULTS)/6_final.gds
 $(B0_RESULTS)/6_b0.done: $(RESULTS)/6_final.gds $(RESULTS)/6_eco.done $(STAMPS)/b0.sha
 	$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0.tcl RUN_LOG_NAME_STEM=6_b0
 	for attempt in 1 2 3 4 5; do \
+	  listed=$$(wc -l < $(B0_RESULTS)/6_b0_access.txt); \
 	  if $(B0_ROUTE) $(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	      RUN_LOG_NAME_STEM=6_b0_route_$$attempt; then break; fi; \
-	  test $$attempt -lt 5 && test $$(wc -l < $(B0_RESULTS)/6_b0_access.txt) -ge $$attempt || exit 1; \
+	  test $$attempt -lt 5 && test $$(wc -l < $(B0_RESULTS)/6_b0_access.txt) -gt $$listed || exit 1; \
 	done
 	$(ORFS_B0) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@

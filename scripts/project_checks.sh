@@ -12,14 +12,13 @@ case "$LEVEL" in
   A0)
     RESULTS=$BASE
     REPORTS=build/flow/reports/asap7/pearlite_dtu/base
-    ROUTER_REPORTS=("$REPORTS/5_route_drc.rpt" "$REPORTS/6_eco_drc.rpt")
+    ROUTER_REPORTS=("$REPORTS/5_route_drc.rpt")
     ;;
   B0)
     RESULTS=build/flow/results/asap7/pearlite_dtu/b0
     REPORTS=build/flow/reports/asap7/pearlite_dtu/b0
     # B0 is A0's routed database after A0's ECO, plus its own round.
-    ROUTER_REPORTS=("build/flow/reports/asap7/pearlite_dtu/base/5_route_drc.rpt"
-      "build/flow/reports/asap7/pearlite_dtu/base/6_eco_drc.rpt" "$REPORTS/6_b0_drc.rpt")
+    ROUTER_REPORTS=("build/flow/reports/asap7/pearlite_dtu/base/5_route_drc.rpt" "$REPORTS/6_b0_drc.rpt")
     ;;
   *)
     echo "usage: scripts/project_checks.sh [A0|B0]"
@@ -28,6 +27,12 @@ case "$LEVEL" in
     ;;
 esac
 LOGS=build/project_checks/$LEVEL
+# A0's ECO routes only where threshold swaps alone did not close it; its record says which, and its
+# router report is then read too. A missing record leaves a missing report, which fails.
+ECO_ROUTE=$BASE/6_eco_route.txt
+if ! grep -q '^none' "$ECO_ROUTE" 2>/dev/null; then
+  ROUTER_REPORTS+=("build/flow/reports/asap7/pearlite_dtu/base/6_eco_drc.rpt")
+fi
 mkdir -p "$LOGS"
 passed=0
 failed=0

@@ -335,4 +335,4 @@ foreach inst $tree_cells {
 set_case_analysis 0 [get_ports scan_en]
 orfs_write_db $::env(RESULTS_DIR)/6_b0_unrouted.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_b0_unrouted.sdc
-close [open $::env(RESULTS_DIR)/6_b0_access.txt w]
+start_access_list $::env(RESULTS_DIR)/6_b0_access.txt

@@ -70,6 +70,30 @@ foreach net [$block getNets] {
 set slvt_swaps [swap_paths_to_slvt $block 15 4]
 puts "eco: $slvt_swaps cells swapped to SLVT"
 report_worst_slack -max -digits 1
+
+# THRESHOLD SWAPS ALONE
+# Where swaps close the round, no cell moves and no wire changes: hold is repaired first by RVT twins
+# on the paths under the margin, where the setup slack through the cell keeps 10 ps. When setup, hold
+# at every corner and the electrical limits are then met, the round ends here, without routing.
+set rvt_swaps [swap_hold_paths_to_rvt $block 8 10 4]
+set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set drv_left [drv_misses]
+puts "eco: $rvt_swaps cells swapped to RVT for hold; setup [format %.1f $setup_left] ps, hold [format %.1f $hold_left] ps, $drv_left slew and capacitance misses"
+set route_file $::env(RESULTS_DIR)/6_eco_route.txt
+file delete -force $::env(RESULTS_DIR)/6_eco_unrouted.odb $::env(REPORTS_DIR)/6_eco_drc.rpt $route_file
+if {$setup_left >= 0 && $hold_left >= 2 && $drv_left == 0} {
+  set stream [open $route_file w]
+  puts $stream "none: $slvt_swaps cells to SLVT and $rvt_swaps to RVT, no cell moved and no net routed"
+  close $stream
+  puts "eco: threshold swaps alone close the round; no net is routed"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# REPAIR WITH NEW CELLS
+# Otherwise the repairs add and resize cells, which are placed and routed.
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 5 -cap_margin 5 -verbose
@@ -164,4 +188,7 @@ global_route -end_incremental -allow_congestion
 # A detailed routing run that stops on an error leaves the database without any wire, so the routing
 # runs in sessions of its own (eco_route.tcl) from this database, which holds every guide.
 orfs_write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
-close [open $::env(RESULTS_DIR)/6_eco_access.txt w]
+start_access_list $::env(RESULTS_DIR)/6_eco_access.txt
+set stream [open $route_file w]
+puts $stream "route: [llength $touched] cells placed again, $count wires destroyed"
+close $stream

@@ -143,3 +143,88 @@ proc cells_by_row {block} {
   }
   return $rows
 }
+
+# Cells on the paths that miss hold by less than the margin go to their RVT twins (same footprint and
+# pins, slower), as long as the setup slack through the cell stays above setup_keep; a swap that takes
+# it below is undone.
+proc rvt_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+}
+proc swap_hold_paths_to_rvt {block margin setup_keep rounds} {
+  set total 0
+  set tried [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swapped 0
+    set undone 0
+    # The cells are collected first: a timing query after a swap invalidates the paths found.
+    set candidates {}
+    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    set endpoints [llength $paths]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        set slash [string last / $pin_name]
+        if {$slash < 0} {
+          continue
+        }
+        set inst [find_inst $block [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} {
+          continue
+        }
+        dict set tried [$inst getName] 1
+        lappend candidates $inst
+      }
+    }
+    unset paths
+    foreach inst $candidates {
+      set old [$inst getMaster]
+      set twin [rvt_twin $old]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      set worst 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [get_pins -quiet [$iterm getName]]
+          if {[llength $pin]} {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+          }
+        }
+      }
+      if {$worst < $setup_keep} {
+        $inst swapMaster $old
+        incr undone
+      } else {
+        incr swapped
+      }
+    }
+    puts "eco: hold swap, round $round: $endpoints endpoints under $margin ps, $swapped cells to RVT, $undone undone for setup"
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Slew and capacitance misses left, from the timer's own counts (its fanout count crashed on this
+# design; a threshold swap changes no fanout)
+proc drv_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# The access list of a round starts with the pins that stopped the router in earlier runs on this
+# placement (flow/eco_access_known.txt), so that their cells' nets are routed again from the first
+# attempt.
+proc start_access_list {path} {
+  set known $::env(PROJECT_ROOT)/flow/eco_access_known.txt
+  if {[file exists $known]} {
+    file copy -force $known $path
+  } else {
+    close [open $path w]
+  }
+}

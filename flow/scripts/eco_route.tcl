@@ -29,7 +29,7 @@ set pins [split [string trim [read $stream]] \n]
 close $stream
 set rows [cells_by_row $block]
 foreach pin $pins {
-  if {$pin eq ""} {
+  if {$pin eq "" || [string index $pin 0] eq "#"} {
     continue
   }
   set inst [find_inst $block [string range $pin 0 [expr {[string last / $pin] - 1}]]]
