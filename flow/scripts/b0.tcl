@@ -14,6 +14,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_lib.tcl
 read_db $::env(B0_START_ODB)
+# The SLVT cells, which A0's ECO brings in when it swaps any
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
