@@ -16,9 +16,8 @@ FLOW_CONFIG    := flow/config.mk
 BACKEND_CONFIG := flow/backend.mk
 
 # The platform sets its own list. DFFHQx4 has no scan twin; RVT cells are loaded only because the
-# port driver of the specification is one. SLVT cells are loaded for the ECO's setup repair, which
-# alone may use them.
-DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
+# port driver of the specification is one.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
@@ -26,8 +25,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-# The ECO and every step after it also load the SLVT cells, which only its setup repair may use.
-ECO_VT = ASAP7_USE_VT="LVT RVT SLVT"
+# The ECO and every step after it also load the SLVT cells, barred from every repair: only the ECO's
+# threshold swaps use them. (Barred before they are loaded, they left a warning in every stage's log
+# that the flow check takes for an unmatched name.)
+ECO_VT = ASAP7_USE_VT="LVT RVT SLVT" DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL"
 
 # The stages after placement read the backend settings, which include the others.
 ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
