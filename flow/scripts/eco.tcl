@@ -76,8 +76,13 @@ report_worst_slack -max -digits 1
 # on the paths under the margin, where the setup slack through the cell keeps 10 ps. When setup, hold
 # at every corner and the electrical limits are then met, the round ends here, without routing.
 set rvt_swaps [swap_hold_paths_to_rvt $block 8 10 4]
-set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Paths still under 2 ps then get the swaps that keep 7 ps of setup slack through the cell (sign-off
+# read setup 6 ps worse than the flow's extraction on r16).
+if {[worst_path_slack min] < 2} {
+  incr rvt_swaps [swap_hold_paths_to_rvt $block 2 7 4]
+}
+set setup_left [worst_path_slack max]
+set hold_left [worst_path_slack min]
 set drv_left [drv_misses]
 puts "eco: $rvt_swaps cells swapped to RVT for hold; setup [format %.1f $setup_left] ps, hold [format %.1f $hold_left] ps, $drv_left slew and capacitance misses"
 set route_file $::env(RESULTS_DIR)/6_eco_route.txt

@@ -211,6 +211,16 @@ proc swap_hold_paths_to_rvt {block margin setup_keep rounds} {
   return $total
 }
 
+# The worst slack of the constrained paths, in ps, from the paths themselves: sta::worst_slack_cmd
+# read -423.3 ps on r16's database after the swaps, where the worst path of every group had +18.2 ps.
+proc worst_path_slack {min_max} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 # Slew and capacitance misses left, from the timer's own counts (its fanout count crashed on this
 # design; a threshold swap changes no fanout)
 proc drv_misses {} {
