@@ -191,6 +191,15 @@ signoff: $(RESULTS)/6_final.gds $(B0_RESULTS)/6_final.gds
 project-checks: $(RESULTS)/6_final.gds
 	scripts/project_checks.sh A0
 
+# A0's port paths under A0's budgets and under B0's, at SS, TT and FF, on A0's final database
+.PHONY: port-slack
+port-slack: $(RESULTS)/6_eco.done
+	@mkdir -p $(BUILD)/reports
+	set -e -o pipefail; for corner in slow typ fast; do for sdc in constraints/pearlite_dtu_func.sdc $(B0_SDC); do \
+	  scripts/openroad_script.sh scripts/port_slack.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $$corner $$sdc \
+	    | grep '^port_slack'; done; done > $(BUILD)/reports/port_slack.txt
+	cat $(BUILD)/reports/port_slack.txt
+
 # VERIFICATION
 bench:
 	tb/run_bench.sh
