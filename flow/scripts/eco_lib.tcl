@@ -16,10 +16,17 @@ proc slvt_twin {master} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
 }
 
+# The timer names a register u_walker.piece[32]$_DFFE_PP_ where the database holds
+# u_walker.piece\[32\]$_DFFE_PP_: without the escaped form, every register with a bus index was
+# missed, and no register on any path was ever swapped (r19's hold miss, a register to register scan
+# path, had no other cell).
 proc find_inst {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
   }
   return $inst
 }
@@ -40,6 +47,11 @@ proc swap_paths_to_slvt {block margin rounds} {
         if {$inst eq "NULL"} {
           continue
         }
+        # Registers keep their threshold here: a faster clock-to-output would take hold slack from
+        # every path that they launch, which only the RVT swaps below could give back.
+        if {[sequential [$inst getMaster]]} {
+          continue
+        }
         set twin [slvt_twin [$inst getMaster]]
         if {$twin ne "NULL"} {
           $inst swapMaster $twin
@@ -54,6 +66,12 @@ proc swap_paths_to_slvt {block margin rounds} {
     }
   }
   return $total
+}
+
+proc sequential {master} {
+  set name [$master getName]
+  return [expr {[string match {*DFF*} $name] || [string match {SDF*} $name] || [string match {DLL*} $name] ||
+    [string match {ICG*} $name]}]
 }
 
 proc base_name {master} {
@@ -181,6 +199,10 @@ proc swap_hold_paths_to_rvt {block margin setup_keep rounds} {
     unset paths
     foreach inst $candidates {
       set old [$inst getMaster]
+      # Clock gates stay as the tree was built (B0 freezes them).
+      if {[string match {ICG*} [$old getName]]} {
+        continue
+      }
       set twin [rvt_twin $old]
       if {$twin eq "NULL"} {
         continue
