@@ -81,6 +81,11 @@ set rvt_swaps [swap_hold_paths_to_rvt $block 8 10 4]
 if {[worst_path_slack min] < 2} {
   incr rvt_swaps [swap_hold_paths_to_rvt $block 2 7 4]
 }
+# Input-port paths get a margin of their own. Their budgets count from the register clock pin nearest
+# the mean arrival (at_mean_arrival), which this session picks over three corners and sign-off at each
+# corner alone: on r19 the ECO read +8.0 ps where sign-off read -5.4 ps at SS on scan_in[8] to
+# u_tracker.exhausted[19]/SI (reference pin 246 ps, capture 313 ps) and -1.3 ps at FF on scan_in[19].
+incr rvt_swaps [swap_hold_paths_to_rvt $block 25 10 4 [all_inputs -no_clocks]]
 set setup_left [worst_path_slack max]
 set hold_left [worst_path_slack min]
 set drv_left [drv_misses]

@@ -171,7 +171,7 @@ proc rvt_twin {master} {
   }
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
 }
-proc swap_hold_paths_to_rvt {block margin setup_keep rounds} {
+proc swap_hold_paths_to_rvt {block margin setup_keep rounds {from {}}} {
   set total 0
   set tried [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -179,7 +179,11 @@ proc swap_hold_paths_to_rvt {block margin setup_keep rounds} {
     set undone 0
     # The cells are collected first: a timing query after a swap invalidates the paths found.
     set candidates {}
-    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    if {[llength $from]} {
+      set paths [find_timing_paths -from $from -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    }
     set endpoints [llength $paths]
     foreach path $paths {
       foreach point [get_property $path points] {
