@@ -140,3 +140,12 @@ Synthesis gave r16's netlist (``1_2_yosys.v`` equal but for source attributes), 
 (``DIE_AREA``/``CORE_AREA``) gave r16's floorplan: the tree stage, the repair at global routing
 (+14.9 ps hold margin reached, the same endpoints) and the first iteration of detailed routing
 (30,566 violations) repeat r16's.
+Its detailed routing ended with 0 violations. The clone was fast-forwarded to ``a62eaa2`` before its
+ECO (changes to the ECO's and B0's scripts only); the ECO then made 923 SLVT and 65 RVT swaps, added
+5 cells, destroyed 217 wires and started its first routing session. The session in which r18 ran ended
+during that routing, and its build folder was not kept: r18 has no result after detailed routing.
+That ECO would have routed even without its hold miss: in a trial of the same script on r16's
+database, ``sta::worst_slack_cmd`` read -423.3 ps of setup after the swaps, where the worst path of
+every group had +18.2 ps, so the test for "swaps alone close the round" could never pass; ``870f3b9``
+reads the worst slack from the paths instead.
+Run r19 (its own record) repeats r18 from a clean clone.

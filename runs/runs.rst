@@ -35,4 +35,10 @@ r14  b81e7aa  grt        -59.3   -0.26     +15.0     0         not run  43,723  
 r15  64a3970  grt        -47.4   -1.99     not read  0         not run  43,723    not read  r14_r16_clean_rebuilds.rst
 r16  9819440  grt        -39.6   -1.75     +15.0     0         not run  43,723    not read  r14_r16_clean_rebuilds.rst
 r16  9819440  routed     -32.0   not read  -0.1      0         0        43,723    not read  r14_r16_clean_rebuilds.rst
+r17  73fa3dd  grt        n/a     not read  not read  GRT-0229  not run  43,723    not read  r17_r18_closure.rst
+r18  1a00b7e  routed     n/a     not read  not read  0         0        43,723    not read  r17_r18_closure.rst
+r19  870f3b9  grt        -39.6   -1.75     +15.0     0         not run  43,723    not read  r19_closing_run.rst
+r19  870f3b9  routed     -32.0   not read  -0.1      0         0        43,723    not read  r19_closing_run.rst
+r19  011d562  sign-off   +18.2   0.000     -5.4      0         0        43,723    94,428    r19_closing_run.rst
+r19  592f699  sign-off   +16.0   0.000     +4.8      0         0        43,723    94,428    r19_closing_run.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

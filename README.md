@@ -7,39 +7,44 @@ host buffer described by a derived datatype of up to three nested strided loops,
 been written and acknowledged. It is one flat block, `pearlite_dtu`, in ASAP7 with 17 SRAM macros, taken
 from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout](doc/images/routed.png)
+![A0 layout by unit](doc/images/layout_units.png)
 
-*The routed layout of run r16 (commit `9819440`, after the ECO), M2 to M7 with implants, M1 and fill
-hidden: the snapshot and datatype macros along the north edge, the payload buffer's two columns on the
-west side, the context macros in the south-east under the completion port region. The placed layout of
-r06 is in `doc/images/placed.png`.*
+*A0's final layout from run r19 (database of commit `011d562`'s ECO; placement as r16's): the 17 SRAM
+macros outlined and named, standard cells coloured by unit, the completion port region dashed; routing,
+filler and tap cells not drawn (`make unit-image`). The routed picture of r16 is
+`doc/images/routed.png`, the placed picture of r06 `doc/images/placed.png`.*
 
 ## Targets
 
-Sign-off figures come from the machine's `signoff` command (run `full` of r16, recorded in
-`runs/signoff.csv`) on the routed database of run r16 (`runs/r14_r16_clean_rebuilds.rst`), made by
-`make signoff` from a clean clone, at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5%
-derates; placement figures are the project's own timing after detailed placement and its repair.
-The design is **not signed off**: every miss stands in `signoff/pending`.
+Sign-off figures come from the machine's `signoff` command on run r19's routed A0 database
+(`runs/r19_closing_run.rst`; `runs/signoff.csv` from its recorded run), at SS (0.63 V, 100 C), TT and
+FF with extracted parasitics and 5% derates. Flow figures are the flow's own timing at that stage.
+**A0 is not signed off** (its sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone, which stands in `signoff/pending` as a `tool:` row, so the verdict with that list is open, not passed), and **B0 has not been built on r19's database**; every miss
+stands in `signoff/pending`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| `core_clk` setup, placed | 0.943 ns, 28 ps uncertainty; WNS within 47 ps | +0.3 ps after the placement repair | r16, `9819440` |
-| setup, sign-off | no negative slack, both modes, SS and FF | **-37.9 ps** at SS in func (59 endpoints, the walker's increment paths); shift and FF met | r16 sign-off |
-| hold, sign-off | no negative slack, both modes and corners | **-5.6 ps** at SS, -2.5 ps at TT, -2.3 ps at FF, on one to two scan-input paths in each mode | r16 sign-off |
-| insertion delay | at most 350 ps at SS | 327.1 ps on `core_clk` (registers 265.8 to 327.1 ps, skew 61.3 ps), 220.2 ps on `rx_clk` | r16, `scripts/clock_report.tcl` |
-| port registers | within 5% of the period of the mean arrival | met at every corner (sign-off `clocks`; port skew 20.8 ps) | r16 sign-off |
-| routing | signals M2 to M7, no DRC marker | sign-off `routing`, `drc` (98 of 486 windows) and LVS pass; **the ECO's detailed routing ended with 1,453 violations in the router's own count** (736 shorts, most against VSS), see Status | r16 |
-| outline | 1.5 tall to 1 wide, 52% utilization | 1.501 to 1 (174.2 x 261.5 um), 51.3% at the floorplan | r16 |
-| SLVT share | at most 28% of cells | 0% (0 of 94,445) | r16 |
-| static IR drop | at most 3% per rail, 40 um bumps | 2.76% on VDD and 2.77% on VSS (sign-off `ir`); macro power is Liberty's plus the given figures (estimate) | r16 sign-off |
-| slew | 0.32 ns | met at every corner | r16 sign-off |
-| `bench_ingress_beats_per_kcycle` | at least 1,000 | 1,000 | r16 sign-off |
-| `bench_write_beats_per_kcycle` | at least 1,000 | 1,000 | r16 sign-off |
-| cells | planned 51,000 | 79,767 synthesized, 94,445 placed at the end, `FF_ENGINES = 1` | r16 sign-off, project checks |
-| scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r16 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | sign-off `coverage`, CI |
-| mutants | 85% of 30, 70% of 20 in control logic | passed; the same two survivors as before, see Status | r16 sign-off |
+| setup, sign-off | no negative slack, both modes, SS and FF | +16.0 ps at SS in func (`u_ingress.port_user[37]` to `header_length[6]`), +160.8 ps at TT, +226.4 ps at FF; shift +487.4 ps at SS | r19 sign-off, `592f699` |
+| hold, sign-off | no negative slack, both modes and corners | +9.3 ps at SS, +9.4 ps at TT (`scan_in[8]` to `u_tracker.exhausted[19]/SI`), +4.8 ps at FF (`scan_in[19]` to `u_walker.piece[3]/SI`), both modes | r19 sign-off, `592f699` |
+| RTL match of the final netlist | sign-off `rtl` | **fails**: 100 of 15,160 registers and 8 snapshot macro enables reported as differing; 480 RTL and 524 netlist registers of `u_tracker`'s arrays paired with no partner (see Status) | r19 sign-off, `592f699` |
+| equivalence to synthesis | sign-off `equiv` | passes: 15,405 of 15,405 registers, 791 outputs and 2,572 macro inputs of the final netlist proved equal to the synthesized netlist | r19 sign-off, `592f699` |
+| `core_clk` setup, placed | 0.943 ns, 28 ps uncertainty | +0.3 ps after the placement repair; -39.6 ps after global routing; -32.0 ps extracted before the ECO | r19, `870f3b9` |
+| router's count | 0 after detailed routing and after every ECO round | 0 after detailed routing (30,566 in the first iteration); the ECO routed nothing (threshold swaps only) | r19, project check `router` |
+| insertion delay | at most 350 ps at SS | 324.5 ps on `core_clk` at SS (registers 264.7 to 324.5 ps, skew 59.8 ps), 219.8 ps on `rx_clk` | r19, `scripts/clock_report.tcl` |
+| port registers | within 5% of the period of the mean arrival | met at SS, TT and FF (port skew 19.3 ps against 47.2 ps on `core_clk`, 10.0 ps on `rx_clk`); clock slew 49.5 ps against 60 | r19 sign-off |
+| A0 port paths under B0's budgets | B0: `rx_t*` 500 ps in and out, `host_*` outputs 490 ps | met at SS, TT and FF; under B0's: host outputs +120.4 ps and `rx_t*` inputs +226.1 ps of setup at SS; least setup +30.0 ps (`cpl_ready`), least hold +14.6 ps (host inputs, FF), under either set | r19, `make port-slack`, `runs/r19/port_slack.txt` |
+| outline | fixed 174.158 x 261.449 um, at most 45,600 um2, 52% utilization | 45,533 um2, 1.501 to 1; 51.3% of the fixed core at the floorplan | r19 sign-off, project checks |
+| SLVT share | at most 28% of cells | 1.0% (922 of 94,428 cells; from the ECO's threshold swaps) | r19, project checks |
+| static IR drop | at most 3% per rail, 40 um bumps | 2.76% on VDD and 2.77% on VSS; macro power is Liberty's plus the given figures (estimate) | r19 sign-off |
+| slew, capacitance, fanout | Liberty limits, slew 0.32 ns | met at every corner: worst slew 0.316 ns, worst load 15.9 fF of 23.0; fanout is not limited by Liberty or the SDC | r19 sign-off |
+| routing, DRC, LVS | signals M2 to M7 | sign-off `routing` 0 violations, `drc` 0 on 98 of 486 windows (78,795 markers of rules that stock blocks break, not judged), LVS by tracing passes; router 0 | r19 sign-off |
+| `bench_ingress_beats_per_kcycle`, `bench_write_beats_per_kcycle` | at least 1,000 each | 1,000 and 1,000 | r19 sign-off |
+| cells | planned 51,000 | 79,767 synthesized (`FF_ENGINES = 1`); 94,428 placed at the end | r19 sign-off, project checks |
+| power at the workload | (reported) | 135.6 mW at SS on the workload (leakage 3.5 mW, macros 104.8 mW) | r19 sign-off |
+| scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r19, project checks |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 95% (19 of 20) in control logic; the survivor is the decoder's `DT_CAPTURE` mutant, equivalent at the ports (the specification says why; a bench assertion shows the condition) | r19 sign-off |
+| tree-stage hold buffers | cut at their cause (open) | 8,455, as in r16: not cut | r19 |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
 The design is one flat level: flat timing across a hierarchy does not apply.
@@ -51,9 +56,13 @@ The design is one flat level: flat timing across a hierarchy does not apply.
 | `make test` | the checks that run on every change (also `.ci/run`); ends with `N passed, N failed` |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages into `build/flow/`; `place` includes the timing repair after detailed placement |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, the final report, the GDS |
-| `make eco` | the ECO on the routed database (slew, setup and hold from the final extraction, local reroute), then the final report again; part of the chain to the GDS |
-| `make signoff` | from a clean checkout: the level to GDS, the whole `signoff run`, then `scripts/project_checks.sh`; outside CI |
-| `make project-checks` | the project's own checks on the final level: scan shift, four-state simulation, utilization and targets, clock insertion and skew at both corners |
+| `make eco` | the ECO on the routed database from the final extraction at SS, TT and FF: SLVT swaps on setup paths, RVT swaps on hold paths (input ports with a margin of their own); only where swaps do not close the round, new cells, placed with every other cell locked, and routing of the changed nets alone in sessions of their own (`flow/scripts/eco_route.tcl`); then the final report again |
+| `make signoff` | from a clean checkout: A0 to GDS, B0 from A0's routed database, both `signoff run`s (`signoff/pearlite_dtu.toml`, `signoff/pearlite_dtu_b0.toml`), the project checks of each (`scripts/project_checks.sh A0`, `B0`) and the disturbance report; outside CI |
+| `make project-checks` | the project's own checks on A0: scan shift, four-state simulation, utilization, outline and targets, clock insertion and skew at both corners, SLVT share, the router's count |
+| `make b0`, `make signoff-b0`, `make b0-disturbance` | the B0 revision (`flow/b0.mk`, `flow/scripts/b0.tcl`) into `build/flow/results/asap7/pearlite_dtu/b0/`, its sign-off, and the report of what B0 added, removed, resized and moved against A0 and of any clock tree difference (fails over 4% or on any clock difference) |
+| `make port-slack` | A0's port paths by group under A0's and B0's func budgets at SS, TT and FF, into `build/reports/port_slack.txt` |
+| `make handoff HANDOFF_LEVELS="A0 B0"` | the hand-off views of each level into `build/handoff/A0/` and `build/handoff/B0/`: database, GDS, LEF abstract, Liberty models at SS, TT and FF (one corner a session, no driving cell on the clock), netlists with and without physical cells, SPEF per corner, SDC per mode, pin DEF and pin table, sign-off reports; nothing of it is committed |
+| `make unit-image` | `doc/images/layout_units.png`, the final A0 layout coloured by unit |
 | `make bumps` | regenerates the IR feed points (`signoff/pearlite_dtu_bumps.toml`) from the floorplan's grid |
 | `make bench` | every testbench run in Verilator, outside sign-off |
 | `make model` | the two Murphi models of the context protocol (needs the `rumur` package) |
@@ -90,36 +99,54 @@ report), and the same increment from its carry-save form, one 2-operand add a cy
 r13's report: -67.0 ps on `increment3_low`). A later RTL change needs a reason from a report, a review
 or a failing test, recorded the same way.
 
+Release: none. Release 1.0 waits for A0 and B0 to pass sign-off, or for each miss to stand with
+three well-founded attempts, and for a clean `make signoff` of the release commit.
+
 Closed: the specification, interface and review table in `doc/`; the reference model and its cases;
 the two protocol models (`make model`, outside CI); the whole RTL at full size with the 17 macros;
-the self-checking testbench (twelve runs, all passing); both mode SDCs; the flow from synthesis to GDS
-with scan replacement and stitching (again by clock leaf after the tree, behind the port buffers),
-floorplan, pins, region, power grid with macro grids, clock trees with the SRAMs on buffers of their
-own, routing, the ECO and fill; coverage in CI; `make signoff` from a clean clone to GDS and the whole
-sign-off run in both modes, slow, typical and fast corners (r16: a clean clone of `123d298`,
-fast-forwarded to `9819440` during detailed routing, before any stage that reads the changed files;
-see its record), in which equivalence, crossings, gate simulation, power, IR drop, LVS, DRC, routing,
-mutants and the project's checks (scan shift, four-state, utilization, targets, clocks at both
-corners) pass.
+the self-checking testbench; both mode SDCs and B0's; the flow from synthesis to GDS with scan, the
+fixed outline, pins, region, power grid, clock trees, routing, the ECO and fill; coverage in CI; the
+flush bound (19.5 ns after a second reset) checked by the bench, which kills the `done_seen` mutant;
+the B0 scripts, sign-off configuration, disturbance report (with its self-test in CI) and early B0
+sign-off on every landing; the hand-off target and integration notes. In r19 the rebuild from a
+clean clone repeated r16 stage by stage, detailed routing ended at 0 violations, and the ECO closed
+setup (+18.2 ps at SS, from -32.0 ps extracted) and the flow's hold by threshold swaps alone, with no
+cell moved and no wire changed.
 
-Open, each timing miss in `signoff/pending` with its figure and cause (a run of slack, clocks and
-electrical alone with this list, `pendcheck16`, read slack open and the other two passed):
-- setup at SS misses by 37.9 ps on 59 endpoints of the walker's increment paths (r13: 67.0 ps on the
-  decoder, now fixed by its carry-save form);
-- hold misses by 2.3 to 5.6 ps on one or two scan-input paths a corner, rerouted by the ECO;
-- the ECO's detailed routing rebuilt the whole routing, not only the freed nets, and stopped at its
-  20-iteration limit with 1,453 violations in the router's count (736 shorts, 509 end-of-line
-  keep-outs, 112 spacing; `6_eco_drc.rpt`). Sign-off's `routing`, its `drc` on 98 of 486 windows and
-  LVS passed, so the command did not see them; they are not taken as clean here. The routed database
-  before the ECO had none (r16, `5_route_drc.rpt`);
-- the ECO's first detailed routing stopped on a pin without access point (DRT-1231); the scripted
-  retry freed that cell's and its neighbours' nets and went on.
-
-Mutants: of the three survivors of the first sign-off run (r11), the payload buffer's occupancy mutant is
-killed by the buffer-fill pass of the stalls run. The flush mutant (`done_seen` held low) changes only
-when `rx_tready` rises again after a second reset, which the specification bounds only as an
-estimate, and the decoder mutant that captures the datatype lengths in every cycle is equivalent at
-the ports, because the datatype memory's read data stays on the message's entry through the check.
+Open (each in `signoff/pending` with its figure and cause, or listed here):
+- **Sign-off `rtl` on A0** (`tool:` rows in `signoff/pending`): on this machine the check pairs
+  registers by name and reads `u_tracker`'s unpacked arrays by row (`outstanding[31][6]`) where the
+  synthesized netlist names them by bank and flat bit (`outstanding[0][255]`), so 480 RTL and 524
+  netlist registers get no partner and 100 next states and 8 snapshot macro enables are reported as
+  differing. It fails the same way on the database before the ECO, which has no swapped cell. In the
+  same run `equiv` proves every register, output and macro input of the final netlist equal to the
+  synthesized netlist and `gatesim` passes the bench on both netlists; r16's run of `rtl` on the same
+  synthesized netlist passed on another machine. No own check stands in yet. A fix on the project's
+  side would keep those arrays as plain registers in the RTL, so that both readings name them alike;
+  it changes the frozen RTL and needs a whole rebuild, and was not tried.
+- **B0** was not built on r19's database: its script moves the completion pins and must route, and
+  A0's ECO routing showed that a routing session on this placement stops on a new scan pin without
+  access point (DRT-1231) in its third iteration each time, at 40 minutes an attempt. B0's sign-off,
+  project checks and disturbance report were therefore not run on r19. B0's scripts, SDCs, sign-off
+  configuration and the disturbance report's self-test stand; the trial on r16's database (893 SLVT
+  swaps, setup -37.9 to +12.4 ps, hold +10.0 ps before routing) is the last B0 figure.
+- **The closing run** was not one `make signoff` of one commit with no change during it: the clone was
+  fast-forwarded twice, each time to a commit that changes only the ECO's scripts, and the ECO and
+  everything after it ran again; the sign-off and project checks were run by the commands of the
+  recipe, A0's before the B0 build (`runs/r19_closing_run.rst`).
+- **ECO routing**, where swaps cannot close a round, does not converge on this placement (above); r19
+  needed none. Routing every net again from its guides (about an hour) is the fallback not yet scripted.
+- **Hold buffers of the tree stage**: 8,455 (about 9% of the cells), split by class in
+  `runs/r17_r18_closure.rst`; not cut.
+- **The walker's setup loss after routing** (clock skew between level-2 branches of the register
+  tree, `runs/r17_r18_closure.rst`) is recovered by SLVT swaps in the ECO (922 cells, 1.0%), not fixed
+  at its cause.
+- The ECO times input-port budgets over three corners at once, and sign-off at each corner alone,
+  which picks another reference register (r19: +8.0 ps in the ECO, -5.4 ps in sign-off before the
+  port margin); the ECO's 25 ps margin on input-port paths covers it, measured on one run only.
+- Hand-off views (`make handoff`) were not rebuilt from r19's database; `doc/integration.rst` marks
+  which of its figures are r16's.
+- Release 1.0 is not made.
 
 `signoff` (version 1.6d on this machine) is the sign-off, and a tool this project needs; only its
 `SIGNOFF PASS` counts as signed off, and this repository writes no check that it makes. The project's
