@@ -74,8 +74,9 @@ The path is the port, one buffer and the SI pin. ``592f699`` gives input-port pa
 25 ps of their own in the RVT swaps.
 
 On the ``rtl`` check: the same run's ``equiv`` proves the final netlist equal to the synthesized one
-register by register, and that synthesized netlist is r16's (same cell count, same stages), whose
-final netlist passed ``rtl`` in r16's sign-off. The failing items are registers that the check paired
+register by register; r16's synthesis, from the same RTL and scripts on another machine, had the same
+cell count, and r16's final netlist passed ``rtl``. Whether r16's synthesis named these registers the
+same way is not known: r16's build was not kept. The failing items are registers that the check paired
 with no partner or with another; see the closing section.
 
 ECO of ``592f699`` and sign-off ``full``

@@ -110,8 +110,9 @@ flush bound (19.5 ns after a second reset) checked by the bench, which kills the
 the B0 scripts, sign-off configuration, disturbance report (with its self-test in CI) and early B0
 sign-off on every landing; the hand-off target and integration notes. In r19 the rebuild from a
 clean clone repeated r16 stage by stage, detailed routing ended at 0 violations, and the ECO closed
-setup (+18.2 ps at SS, from -32.0 ps extracted) and the flow's hold by threshold swaps alone, with no
-cell moved and no wire changed.
+setup (-32.0 ps extracted before it, +16.0 ps at sign-off) and hold (-0.1 ps before it, +4.8 ps at
+sign-off) by threshold swaps alone: 922 cells to SLVT and 3,461 to RVT, no cell moved and no wire
+changed.
 
 Open (each in `signoff/pending` with its figure and cause, or listed here):
 - **Sign-off `rtl` on A0** (`tool:` rows in `signoff/pending`): on this machine the check pairs
@@ -120,8 +121,9 @@ Open (each in `signoff/pending` with its figure and cause, or listed here):
   netlist registers get no partner and 100 next states and 8 snapshot macro enables are reported as
   differing. It fails the same way on the database before the ECO, which has no swapped cell. In the
   same run `equiv` proves every register, output and macro input of the final netlist equal to the
-  synthesized netlist and `gatesim` passes the bench on both netlists; r16's run of `rtl` on the same
-  synthesized netlist passed on another machine. No own check stands in yet. A fix on the project's
+  synthesized netlist and `gatesim` passes the bench on both netlists; r16's run of `rtl`, from the same RTL and
+  scripts on another machine (79,767 cells there too), passed; whether its synthesis named these
+  registers the same way is not known, as r16's build was not kept. No own check stands in yet. A fix on the project's
   side would keep those arrays as plain registers in the RTL, so that both readings name them alike;
   it changes the frozen RTL and needs a whole rebuild, and was not tried.
 - **B0** was not built on r19's database: its script moves the completion pins and must route, and
