@@ -29,6 +29,10 @@ fail() {
 [ ${#modes[@]} -gt 0 ] || fail "no mode SDC given"
 rm -rf "$out"
 mkdir -p "$out/liberty" "$out/spef" "$out/sdc/source" "$out/reports" "$work/logs" "$work/libs"
+# The sign-off reports are copied from inside the sign-off folder, so the output folder is held as an
+# absolute path (given relative by make, the reports went under the sign-off folder instead).
+out=$(cd "$out" && pwd)
+work=$out/work
 
 # FLOW FILES
 # SS, TT and FF are the platform's WC, TC and BC lists for the flow's threshold voltages. The SRAM
