@@ -26,8 +26,9 @@ both modes at every corner, and every other check passes but ``rtl``, which pair
 completion tracker's arrays with no partner on this machine (listed as a sign-off tool matter; the same
 run proves the final netlist equal to the synthesized one). The outline, pins, clock tree, grid and
 routing of r19 are r16's, so the r16 figures below for these stand for r19's database too; the
-timing of r16 does not (r19's ECO swapped cells to SLVT and RVT), and the views were not rebuilt from
-r19's database. No B0 database has been built from r19's: each B0 figure is marked "to be measured"
+timing of r16 does not (r19's ECO swapped cells to SLVT and RVT). ``make handoff`` rebuilt A0's views from
+r19's final database (*r19 hand-off*; the clock table below is from it); tables marked r16 hand-off
+were not redone from those views. No B0 database has been built from r19's: each B0 figure is marked "to be measured"
 and listed at the end.
 
 
@@ -121,7 +122,7 @@ driven by the assumed BUFx4 driver. The mean is taken midway between early and l
 register, as the port budgets use it. The macros' 28 clock pins are listed apart. B0 must not change the
 tree, so its figures should equal A0's, but they are to be measured.
 
-.. list-table:: Clock arrivals, func mode, A0 (r16 hand-off)
+.. list-table:: Clock arrivals, func mode, A0 (r19 hand-off)
    :header-rows: 1
    :widths: 12 8 12 20 10 14 24
 
@@ -135,48 +136,48 @@ tree, so its figures should equal A0's, but they are to be measured.
    * - ``core_clk``
      - SS
      - 13,194
-     - 265.8 to 327.1 ps
-     - 61.3 ps
-     - 269.5 ps
-     - 236.4 to 297.8 ps (20)
+     - 264.7 to 324.5 ps
+     - 59.8 ps
+     - 269.4 ps
+     - 236.0 to 299.0 ps (20)
    * - ``core_clk``
      - TT
      - 13,194
-     - 193.4 to 251.1 ps
-     - 57.6 ps
+     - 192.3 to 248.9 ps
+     - 56.6 ps
      - 200.7 ps
-     - 171.3 to 228.6 ps (20)
+     - 171.1 to 229.7 ps (20)
    * - ``core_clk``
      - FF
      - 13,194
-     - 154.4 to 211.4 ps
-     - 57.1 ps
+     - 154.3 to 209.4 ps
+     - 55.2 ps
      - 164.1 ps
-     - 135.8 to 190.5 ps (20)
+     - 135.6 to 191.5 ps (20)
    * - ``rx_clk``
      - SS
      - 2,211
-     - 193.4 to 220.2 ps
-     - 26.8 ps
-     - 188.1 ps
-     - 145.2 to 173.4 ps (8)
+     - 194.1 to 219.8 ps
+     - 25.7 ps
+     - 187.8 ps
+     - 145.1 to 173.2 ps (8)
    * - ``rx_clk``
      - TT
      - 2,211
-     - 141.5 to 162.3 ps
-     - 20.7 ps
-     - 139.9 ps
-     - 104.1 to 128.4 ps (8)
+     - 142.3 to 161.8 ps
+     - 19.5 ps
+     - 139.6 ps
+     - 104.0 to 128.4 ps (8)
    * - ``rx_clk``
      - FF
      - 2,211
-     - 114.4 to 134.1 ps
-     - 19.7 ps
-     - 114.8 ps
-     - 82.6 to 104.6 ps (8)
+     - 114.9 to 134.0 ps
+     - 19.1 ps
+     - 114.5 ps
+     - 82.6 to 104.5 ps (8)
 
-The SS and FF figures agree with the r16 clock report, and the means with the r16 sign-off figures
-(``clock_arrival_*``). The macros are clocked a little ahead of the registers around them, on purpose
+The SS figures agree with the r19 clock report (project checks), and the means with the r19 sign-off
+figures (``clock_arrival_*``); r16's figures for the same tree were within 3 ps of these. The macros are clocked a little ahead of the registers around them, on purpose
 (*Pearlite-DTU specification*, section Clock trees).
 
 The timing models carry the insertion from the clock pin itself, with no driver and no derate and with

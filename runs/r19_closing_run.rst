@@ -130,12 +130,18 @@ B0's budgets. On the database of ``011d562``'s ECO, before the input-port hold s
 read ``cpl_ready`` at +44.6 ps of setup and +6.4 ps of hold at FF: the swaps traded setup slack where
 it was spare.
 
-What was not run
-----------------
+Hand-off, B0 and what was not run
+---------------------------------
 
-- B0 was not built: after A0's sign-off there was no time left in the session for its routing, which
-  meets the same pin-access stops as A0's ECO routing did. Its sign-off, its project checks and the
-  disturbance report were therefore not run on this database.
-- ``make handoff`` was not run on this database; the views in the integration notes are r16's.
+- ``make handoff`` (A0) on the final database: the first attempt stopped while copying the sign-off
+  reports (the output folder was a relative path, and the copy ran inside the sign-off folder); with
+  ``b85198d`` it built every view and read each back (``views.txt``: abstract, six Liberty models, SPEF at
+  three corners, netlists, pin DEF and table, SDCs, reports). Its clock table is in the integration
+  notes (*r19 hand-off*).
+- B0 was started on the final A0 database after A0's sign-off (``make b0``): the script moved the 130
+  completion pins to M4 from 196.140 um up the east edge, held 1,876 clock tree cells and 1,135 clock
+  nets, made 321 SLVT swaps, added 70 cells and resized 23; 219 cells were new, resized or moved and
+  2,555 wires were destroyed. Its first routing session read 12,157 violations after the first
+  iteration; @@B0END@@ B0's sign-off, its project checks and the disturbance report were not run.
 - The hold buffers of the tree stage were not cut (8,455, as in r16); the analysis of r17 and r18
   stands as the plan.

@@ -146,8 +146,9 @@ Open (each in `signoff/pending` with its figure and cause, or listed here):
 - The ECO times input-port budgets over three corners at once, and sign-off at each corner alone,
   which picks another reference register (r19: +8.0 ps in the ECO, -5.4 ps in sign-off before the
   port margin); the ECO's 25 ps margin on input-port paths covers it, measured on one run only.
-- Hand-off views (`make handoff`) were not rebuilt from r19's database; `doc/integration.rst` marks
-  which of its figures are r16's.
+- Hand-off views: `make handoff` built and read back A0's views from r19's final database (after a fix
+  to the copying of the sign-off reports, `b85198d`); B0's views wait for B0. `doc/integration.rst`
+  marks which of its figures are still r16's.
 - Release 1.0 is not made.
 
 `signoff` (version 1.6d on this machine) is the sign-off, and a tool this project needs; only its
