@@ -142,6 +142,10 @@ Hand-off, B0 and what was not run
   completion pins to M4 from 196.140 um up the east edge, held 1,876 clock tree cells and 1,135 clock
   nets, made 321 SLVT swaps, added 70 cells and resized 23; 219 cells were new, resized or moved and
   2,555 wires were destroyed. Its first routing session read 12,157 violations after the first
-  iteration; @@B0END@@ B0's sign-off, its project checks and the disturbance report were not run.
+  iteration and 549 after the second, and stopped in the third with DRT-1231 on
+  ``u_walker.piece[32]/SI``, the pin that stopped A0's first ECO routing attempt too. Its second attempt
+  was still running when the session's time ran out, so B0 has no routed database;
+  ``flow/eco_access_known.txt`` now lists both pins of r19's stops from the first attempt on.
+  B0's sign-off, its project checks and the disturbance report were not run.
 - The hold buffers of the tree stage were not cut (8,455, as in r16); the analysis of r17 and r18
   stands as the plan.

@@ -19,7 +19,7 @@ filler and tap cells not drawn (`make unit-image`). The routed picture of r16 is
 Sign-off figures come from the machine's `signoff` command on run r19's routed A0 database
 (`runs/r19_closing_run.rst`; `runs/signoff.csv` from its recorded run), at SS (0.63 V, 100 C), TT and
 FF with extracted parasitics and 5% derates. Flow figures are the flow's own timing at that stage.
-**A0 is not signed off** (its sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone, which stands in `signoff/pending` as a `tool:` row, so the verdict with that list is open, not passed), and **B0 has not been built on r19's database**; every miss
+**A0 is not signed off** (its sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone, which stands in `signoff/pending` as a `tool:` row, so the verdict with that list is open, not passed), and **B0 has no routed database from r19**; every miss
 stands in `signoff/pending`.
 
 | target | required | measured | run, commit |
@@ -126,12 +126,13 @@ Open (each in `signoff/pending` with its figure and cause, or listed here):
   registers the same way is not known, as r16's build was not kept. No own check stands in yet. A fix on the project's
   side would keep those arrays as plain registers in the RTL, so that both readings name them alike;
   it changes the frozen RTL and needs a whole rebuild, and was not tried.
-- **B0** was not built on r19's database: its script moves the completion pins and must route, and
-  A0's ECO routing showed that a routing session on this placement stops on a new scan pin without
-  access point (DRT-1231) in its third iteration each time, at 40 minutes an attempt. B0's sign-off,
-  project checks and disturbance report were therefore not run on r19. B0's scripts, SDCs, sign-off
-  configuration and the disturbance report's self-test stand; the trial on r16's database (893 SLVT
-  swaps, setup -37.9 to +12.4 ps, hold +10.0 ps before routing) is the last B0 figure.
+- **B0** has no routed database from r19: `make b0` on r19's final A0 database moved the 130
+  completion pins (M4, from 196.140 um up the east edge), made 321 SLVT swaps, added 70 cells and
+  resized 23, destroyed 2,555 wires and routed: 12,157 violations after the first iteration, 549 after
+  the second, then DRT-1231 on `u_walker.piece[32]/SI`, the pin that stopped A0's first ECO routing
+  attempt too; the session ended during the second attempt. B0's sign-off, project checks and
+  disturbance report were therefore not run on r19. The scripts, SDCs, sign-off configuration and the
+  disturbance report's self-test stand; the pins of r19's stops are now listed for the next round.
 - **The closing run** was not one `make signoff` of one commit with no change during it: the clone was
   fast-forwarded twice, each time to a commit that changes only the ECO's scripts, and the ECO and
   everything after it ran again; the sign-off and project checks were run by the commands of the
