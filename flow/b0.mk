@@ -14,7 +14,10 @@ ORFS_B0 = B0_START_ODB=$(RESULTS)/6_final.odb B0_START_SPEF=$(RESULTS)/6_final.s
 
 $(eval $(call stamp,b0,$(B0_INPUTS)))
 
-# The script writes a checkpoint; the routing attempts run as A0's ECO routing does.
+# The script writes a checkpoint, and one session routes every net again from the checkpoint's guides.
+# (Routing only the changed nets, with the other wires kept, stopped on r19 after 40 minutes with a scan
+# pin without access point (DRT-1231), as A0's ECO routing on that placement did; the whole route from
+# guides converged to no violation in A0's main route.)
 B0_ROUTE = ECO_ROUTE_START=6_b0_unrouted.odb ECO_ROUTE_SDC=6_b0_unrouted.sdc ECO_ROUTE_ACCESS=6_b0_access.txt \
 	ECO_ROUTE_DRC=6_b0_drc.rpt
 
@@ -25,12 +28,7 @@ b0: $(B0_RESULTS)/6_final.gds
 # A0's GDS is written after its ECO, so its final database is complete once the GDS exists.
 $(B0_RESULTS)/6_b0.done: $(RESULTS)/6_final.gds $(RESULTS)/6_eco.done $(STAMPS)/b0.sha
 	$(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/b0.tcl RUN_LOG_NAME_STEM=6_b0
-	for attempt in 1 2 3 4 5; do \
-	  listed=$$(wc -l < $(B0_RESULTS)/6_b0_access.txt); \
-	  if $(B0_ROUTE) $(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=6_b0_route_$$attempt; then break; fi; \
-	  test $$attempt -lt 5 && test $$(wc -l < $(B0_RESULTS)/6_b0_access.txt) -gt $$listed || exit 1; \
-	done
+	ECO_ROUTE_ALL=1 $(B0_ROUTE) $(ORFS_B0) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_b0_route
 	$(ORFS_B0) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@
 

@@ -80,12 +80,16 @@ module dtu_completion_tracker
   endfunction
 
   // PER-MESSAGE REGISTERS
+  // The lengths and the in-flight counts are packed: as arrays, synthesis took each for a memory whose
+  // 32 words are all read at once, widened it to two words of 16 entries, and so named its flip-flops
+  // by half and flat bit, which the RTL and the netlist then no longer shared. Packed, they are plain
+  // registers with one name in both.
   state_t                state       [MSGS];
   logic [STATUS_W-1:0]   status      [MSGS];
   logic [DT_W-1:0]       datatype    [MSGS];
-  logic [LEN_W-1:0]      length      [MSGS];
+  logic [MSGS-1:0][LEN_W-1:0]   length;
   logic [REMAIN_W-1:0]   remaining   [MSGS];   // signed
-  logic [OUTST_W-1:0]    outstanding [MSGS];
+  logic [MSGS-1:0][OUTST_W-1:0] outstanding;
 
   logic [MSGS-1:0]       active;
   logic [MSGS-1:0]       completing;

@@ -4,13 +4,16 @@
 # wire, so each attempt is a session of its own: where a pin had no access point (DRT-1231), its name
 # is added to the round's access list, the session ends, and the next one routes the nets of that
 # pin's cell and of the cells beside it again too. The caller runs this script again while the list
-# grows.
+# grows. Where an attempt that keeps the other wires has stopped, the next one (ECO_ROUTE_ALL = 1)
+# destroys every signal wire and routes all nets again from the checkpoint's guides, as the main route
+# did; the checkpoint holds a guide for every routed net.
+#   ECO_ROUTE_ALL    1 to route every net again from its guide, else 0
 #   ECO_ROUTE_START  the checkpoint in the results folder (every guide kept)
 #   ECO_ROUTE_SDC    its constraints in the results folder
 #   ECO_ROUTE_ACCESS the access list (one pin a line)
 #   ECO_ROUTE_DRC    the router's report in the reports folder
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach variable {ECO_ROUTE_START ECO_ROUTE_SDC ECO_ROUTE_ACCESS ECO_ROUTE_DRC} {
+foreach variable {ECO_ROUTE_ALL ECO_ROUTE_START ECO_ROUTE_SDC ECO_ROUTE_ACCESS ECO_ROUTE_DRC} {
   if {![info exists ::env($variable)]} {
     error "eco_route: $variable is not set"
   }
@@ -39,11 +42,32 @@ foreach pin $pins {
   set around [nets_of [concat [list $inst] [dict values [cells_beside [list $inst] $rows $reach_x $reach_y]]]]
   puts "eco_route: $pin had no access point; [free_wires $around] nets of its cell and the cells beside it are routed again"
 }
+if {$::env(ECO_ROUTE_ALL) eq "1"} {
+  set signal_nets {}
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend signal_nets $net
+      if {[$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+        incr unguided
+      }
+    }
+  }
+  if {$unguided} {
+    error "eco_route: $unguided routed nets have no guide, so not every net can be routed again"
+  }
+  puts "eco_route: every net is routed again from its guide; [free_wires $signal_nets] wires destroyed"
+  set end_iteration 64
+} elseif {$::env(ECO_ROUTE_ALL) eq "0"} {
+  set end_iteration 30
+} else {
+  error "eco_route: ECO_ROUTE_ALL is $::env(ECO_ROUTE_ALL), not 0 or 1"
+}
 puts "eco_route: [keep_guides_of_unrouted $block] nets to route"
 
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_DRC) -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_DRC) -droute_end_iter $end_iteration -verbose 1
 } message]
 set text [utl::teeStringEnd]
 if {$failed} {
