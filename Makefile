@@ -57,7 +57,7 @@ FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(addprefix flow/scripts/,floorplan_post.tcl 
 PLACE_INPUTS     := $(FLOW_CONFIG) $(SDC_FILES) flow/scripts/place_repair_pre.tcl
 CTS_INPUTS       := $(BACKEND_CONFIG) $(SDC_FILES) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 	flow/scripts/dangling_buffers.tcl
-ROUTE_INPUTS     := $(BACKEND_CONFIG)
+ROUTE_INPUTS     := $(BACKEND_CONFIG) flow/scripts/grt_pre.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -105,7 +105,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 grt: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
-	$(ORFS_BACKEND) do-5_1_grt
+	$(ORFS_BACKEND) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/grt_pre.tcl do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
 
