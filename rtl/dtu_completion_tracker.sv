@@ -80,16 +80,12 @@ module dtu_completion_tracker
   endfunction
 
   // PER-MESSAGE REGISTERS
-  // Packed, not arrays: as arrays, synthesis took each for a memory whose 32 words are all read at
-  // once, could widen it to two words of 16 entries, and then named its flip-flops by half and flat
-  // bit, which the RTL and the netlist no longer shared. Packed, they are plain registers with one name
-  // in both.
-  state_t     [MSGS-1:0]                state;
-  logic       [MSGS-1:0][STATUS_W-1:0]  status;
-  logic       [MSGS-1:0][DT_W-1:0]      datatype;
-  logic       [MSGS-1:0][LEN_W-1:0]     length;
-  logic       [MSGS-1:0][REMAIN_W-1:0]  remaining;   // signed
-  logic       [MSGS-1:0][OUTST_W-1:0]   outstanding;
+  state_t                state       [MSGS];
+  logic [STATUS_W-1:0]   status      [MSGS];
+  logic [DT_W-1:0]       datatype    [MSGS];
+  logic [LEN_W-1:0]      length      [MSGS];
+  logic [REMAIN_W-1:0]   remaining   [MSGS];   // signed
+  logic [OUTST_W-1:0]    outstanding [MSGS];
 
   logic [MSGS-1:0]       active;
   logic [MSGS-1:0]       completing;
