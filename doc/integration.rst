@@ -23,8 +23,9 @@ Every figure names the run that gave it:
 
 A0 is not signed off: r19's sign-off run meets setup (+16.0 ps at SS) and hold (+4.8 ps at FF) in
 both modes at every corner, and every other check passes but ``rtl``, which pairs the registers of the
-completion tracker's arrays with no partner on this machine (listed as a sign-off tool matter; the same
-run proves the final netlist equal to the synthesized one). The outline, pins, clock tree, grid and
+completion tracker's arrays with no partner, since synthesis widens those arrays into memories and
+renames their flip-flops (listed as open with that cause; the same run proves the final netlist equal to
+the synthesized one). The outline, pins, clock tree, grid and
 routing of r19 are r16's, so the r16 figures below for these stand for r19's database too; the
 timing of r16 does not (r19's ECO swapped cells to SLVT and RVT). ``make handoff`` rebuilt A0's views from
 r19's final database (*r19 hand-off*; the clock table below is from it); tables marked r16 hand-off

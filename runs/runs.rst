@@ -41,4 +41,7 @@ r19  870f3b9  grt        -39.6   -1.75     +15.0     0         not run  43,723  
 r19  870f3b9  routed     -32.0   not read  -0.1      0         0        43,723    not read  r19_closing_run.rst
 r19  011d562  sign-off   +18.2   0.000     -5.4      0         0        43,723    94,428    r19_closing_run.rst
 r19  592f699  sign-off   +16.0   0.000     +4.8      0         0        43,723    94,428    r19_closing_run.rst
+r20  79312da  placement  met     0.000     +10.0     not run   not run  43,723    not read  r20_packed_tracker.rst
+r20  79312da  tree       -2.9    not read  +10.0     not run   not run  43,723    not read  r20_packed_tracker.rst
+r20  236254a  grt        -25.0   not read  not read  GRT-0116  not run  43,723    not read  r20_packed_tracker.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

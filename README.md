@@ -19,14 +19,14 @@ filler and tap cells not drawn (`make unit-image`). The routed picture of r16 is
 Sign-off figures come from the machine's `signoff` command on run r19's routed A0 database
 (`runs/r19_closing_run.rst`; `runs/signoff.csv` from its recorded run), at SS (0.63 V, 100 C), TT and
 FF with extracted parasitics and 5% derates. Flow figures are the flow's own timing at that stage.
-**A0 is not signed off** (its sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone, which stands in `signoff/pending` as a `tool:` row, so the verdict with that list is open, not passed), and **B0 has no routed database from r19**; every miss
-stands in `signoff/pending`.
+**A0 is not signed off** (its sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone, which stands in `signoff/pending` with its cause, so the verdict with that list is open, not passed), and **B0 has no routed database from r19**; every miss
+stands in `signoff/pending`. Run r20 (`runs/r20_packed_tracker.rst`) found the cause of the `rtl` miss and an RTL form that passes it, but did not get past global routing; its figures are not in this table.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | setup, sign-off | no negative slack, both modes, SS and FF | +16.0 ps at SS in func (`u_ingress.port_user[37]` to `header_length[6]`), +160.8 ps at TT, +226.4 ps at FF; shift +487.4 ps at SS | r19 sign-off, `592f699` |
 | hold, sign-off | no negative slack, both modes and corners | +9.3 ps at SS, +9.4 ps at TT (`scan_in[8]` to `u_tracker.exhausted[19]/SI`), +4.8 ps at FF (`scan_in[19]` to `u_walker.piece[3]/SI`), both modes | r19 sign-off, `592f699` |
-| RTL match of the final netlist | sign-off `rtl` | **fails**: 100 of 15,160 registers and 8 snapshot macro enables reported as differing; 480 RTL and 524 netlist registers of `u_tracker`'s arrays paired with no partner (see Status) | r19 sign-off, `592f699` |
+| RTL match of the final netlist | sign-off `rtl` | **fails**: 100 of 15,160 registers and 8 snapshot macro enables reported as differing; 480 RTL and 524 netlist registers of `u_tracker`'s arrays paired with no partner (see Status). With the tracker's registers packed it passes, 6 of 6 items, on r20's floorplan database (`79312da`), which was not routed | r19 sign-off, `592f699`; r20 |
 | equivalence to synthesis | sign-off `equiv` | passes: 15,405 of 15,405 registers, 791 outputs and 2,572 macro inputs of the final netlist proved equal to the synthesized netlist | r19 sign-off, `592f699` |
 | `core_clk` setup, placed | 0.943 ns, 28 ps uncertainty | +0.3 ps after the placement repair; -39.6 ps after global routing; -32.0 ps extracted before the ECO | r19, `870f3b9` |
 | router's count | 0 after detailed routing and after every ECO round | 0 after detailed routing (30,566 in the first iteration); the ECO routed nothing (threshold swaps only) | r19, project check `router` |
@@ -56,7 +56,7 @@ The design is one flat level: flat timing across a hierarchy does not apply.
 | `make test` | the checks that run on every change (also `.ci/run`); ends with `N passed, N failed` |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages into `build/flow/`; `place` includes the timing repair after detailed placement |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, the final report, the GDS |
-| `make eco` | the ECO on the routed database from the final extraction at SS, TT and FF: SLVT swaps on setup paths, RVT swaps on hold paths (input ports with a margin of their own); only where swaps do not close the round, new cells, placed with every other cell locked, and routing of the changed nets alone in sessions of their own (`flow/scripts/eco_route.tcl`); then the final report again |
+| `make eco` | the ECO on the routed database from the final extraction at SS, TT and FF: SLVT swaps on setup paths, RVT swaps on hold paths (input ports with a margin of their own); only where swaps do not close the round, new cells, placed with every other cell locked, and routing of the changed nets alone in a session of its own (`flow/scripts/eco_route.tcl`), and where that stops on a pin without access point, every net again from its guides; then the final report again |
 | `make signoff` | from a clean checkout: A0 to GDS, B0 from A0's routed database, both `signoff run`s (`signoff/pearlite_dtu.toml`, `signoff/pearlite_dtu_b0.toml`), the project checks of each (`scripts/project_checks.sh A0`, `B0`) and the disturbance report; outside CI |
 | `make project-checks` | the project's own checks on A0: scan shift, four-state simulation, utilization, outline and targets, clock insertion and skew at both corners, SLVT share, the router's count |
 | `make b0`, `make signoff-b0`, `make b0-disturbance` | the B0 revision (`flow/b0.mk`, `flow/scripts/b0.tcl`) into `build/flow/results/asap7/pearlite_dtu/b0/`, its sign-off, and the report of what B0 added, removed, resized and moved against A0 and of any clock tree difference (fails over 4% or on any clock difference) |
@@ -99,6 +99,10 @@ report), and the same increment from its carry-save form, one 2-operand add a cy
 r13's report: -67.0 ps on `increment3_low`). A later RTL change needs a reason from a report, a review
 or a failing test, recorded the same way.
 
+After r19 the tracker's per-message registers were packed (`7e8b4d2`, `79312da`, reason: r19's
+`rtl` report) and taken back (`d000657`), since that build did not route (run r20). The RTL in `rtl/`
+is r19's.
+
 Release: none. Release 1.0 waits for A0 and B0 to pass sign-off, or for each miss to stand with
 three well-founded attempts, and for a clean `make signoff` of the release commit.
 
@@ -115,30 +119,34 @@ sign-off) by threshold swaps alone: 922 cells to SLVT and 3,461 to RVT, no cell 
 changed.
 
 Open (each in `signoff/pending` with its figure and cause, or listed here):
-- **Sign-off `rtl` on A0** (`tool:` rows in `signoff/pending`): on this machine the check pairs
-  registers by name and reads `u_tracker`'s unpacked arrays by row (`outstanding[31][6]`) where the
-  synthesized netlist names them by bank and flat bit (`outstanding[0][255]`), so 480 RTL and 524
-  netlist registers get no partner and 100 next states and 8 snapshot macro enables are reported as
-  differing. It fails the same way on the database before the ECO, which has no swapped cell. In the
-  same run `equiv` proves every register, output and macro input of the final netlist equal to the
-  synthesized netlist and `gatesim` passes the bench on both netlists; r16's run of `rtl`, from the same RTL and
-  scripts on another machine (79,767 cells there too), passed; whether its synthesis named these
-  registers the same way is not known, as r16's build was not kept. No own check stands in yet. A fix on the project's
-  side would keep those arrays as plain registers in the RTL, so that both readings name them alike;
-  it changes the frozen RTL and needs a whole rebuild, and was not tried.
+- **Sign-off `rtl` on A0** (`signoff/pending`): the flow's synthesis takes `u_tracker`'s per-message
+  arrays, whose 32 entries are all read at once, for memories and widens each to two words of 16
+  entries, so that their flip-flops are named by half and flat bit (`length[0][0..319]`) where the
+  check's reading of the RTL names them by entry (`outstanding[31][6]`): 480 RTL and 524 netlist
+  registers get no partner, and 100 next states and 8 snapshot macro enables are reported as
+  differing. In the same r19 run `equiv` proves every register, output and macro input of the final
+  netlist equal to the synthesized netlist, and `gatesim` passes the bench on both netlists. With all
+  six per-message registers packed (`79312da`) the check passes on that netlist, 6 of 6 items; that
+  build placed 10,725 hold buffers at the tree stage (r19: 8,455) and its global routing ended in
+  congestion (GRT-0116) after repair, so the packed form is not in the released RTL
+  (`runs/r20_packed_tracker.rst`). Next: read that build's congestion map.
 - **B0** has no routed database from r19: `make b0` on r19's final A0 database moved the 130
   completion pins (M4, from 196.140 um up the east edge), made 321 SLVT swaps, added 70 cells and
   resized 23, destroyed 2,555 wires and routed: 12,157 violations after the first iteration, 549 after
   the second, then DRT-1231 on `u_walker.piece[32]/SI`, the pin that stopped A0's first ECO routing
   attempt too; the session ended during the second attempt. B0's sign-off, project checks and
   disturbance report were therefore not run on r19. The scripts, SDCs, sign-off configuration and the
-  disturbance report's self-test stand; the pins of r19's stops are now listed for the next round.
-- **The closing run** was not one `make signoff` of one commit with no change during it: the clone was
+  disturbance report's self-test stand. B0's routing is now one session that routes every net again
+  from the checkpoint's guides (`flow/b0.mk`), since the incremental attempt stopped as A0's did; it
+  has not been run.
+- **The closing run**: r20, meant as one `make signoff` of one commit, stopped in global routing
+  (above). r19, the last complete run, was not one `make signoff` of one commit with no change during it: the clone was
   fast-forwarded twice, each time to a commit that changes only the ECO's scripts, and the ECO and
   everything after it ran again; the sign-off and project checks were run by the commands of the
   recipe, A0's before the B0 build (`runs/r19_closing_run.rst`).
-- **ECO routing**, where swaps cannot close a round, does not converge on this placement (above); r19
-  needed none. Routing every net again from its guides (about an hour) is the fallback not yet scripted.
+- **ECO routing**, where swaps cannot close a round, does not converge on this placement when only
+  the changed nets are routed (above); r19 needed none. Routing every net again from its guides is now
+  the scripted second attempt (about an hour, as the main route); it has not been run.
 - **Hold buffers of the tree stage**: 8,455 (about 9% of the cells), split by class in
   `runs/r17_r18_closure.rst`; not cut.
 - **The walker's setup loss after routing** (clock skew between level-2 branches of the register
