@@ -24,6 +24,13 @@ export TYP_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND   = slang
+# No implicit memory inference: every unpacked array is a register array. The tracker's per-message
+# arrays are read at all 32 entries at once; taken for memories, synthesis widened them to two words of
+# 16 entries and named their flip-flops by half and flat bit (length[0][0..319]), so the sign-off's
+# reading of the RTL, which names them by entry, could not pair them (run r19's rtl report). No array of
+# the design is meant as an inferred memory: its 17 SRAMs are macros. Run r21 checked the floorplan
+# netlist of this setting: rtl passes, 6 of 6 items, with the RTL unchanged.
+export SYNTH_SLANG_ARGS     = --no-implicit-memories
 # SLVT cells are loaded only from the ECO on (ECO_VT in the Makefile): with their Liberty loaded,
 # synthesis mapped another netlist (79,126 cells against 79,784) although they were barred.
 export ASAP7_USE_VT         = LVT RVT

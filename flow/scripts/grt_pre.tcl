@@ -40,3 +40,35 @@ if {[info commands ::grt_pre_legalize] eq ""} {
     grt_pre_legalize -max_displacement {2000 400} {*}$args
   }
 }
+
+# The global-route stage routes the cells that its timing repair added in incremental mode, which
+# reroutes only the nets that changed and has no congestion iterations of its own. On r20's build the
+# first route had no overflow (26.8% of the resources used) and the incremental route after the repair
+# (180 setup and 687 hold buffers) stopped in congestion (GRT-0116), leaving no database. Where an
+# incremental route ends in congestion, every net is routed again from scratch with the stage's
+# congestion iterations, and that route's final congestion table is in the log; any other failure, or
+# congestion in that route too, still ends the stage.
+if {[info commands ::grt_pre_route] eq ""} {
+  rename ::global_route ::grt_pre_route
+  proc ::global_route {args} {
+    if {"-end_incremental" ni $args} {
+      return [grt_pre_route {*}$args]
+    }
+    utl::teeStringBegin
+    set failed [catch {grt_pre_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![string match *GRT-0116* "$text $message"]} {
+      error $message
+    }
+    set report {}
+    set at [lsearch -exact $args -congestion_report_file]
+    if {$at >= 0} {
+      set report [list -congestion_report_file [lindex $args [expr {$at + 1}]]]
+    }
+    puts "grt_pre: incremental global routing ended in congestion ($message); every net is routed again"
+    grt_pre_route {*}$report {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+}
