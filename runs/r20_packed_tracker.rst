@@ -83,3 +83,22 @@ What this leaves
 - ``flow/scripts/grt_pre.tcl`` and the ECO routing fallback of ``7e8b4d2`` (every net from its guides
   after a DRT-1231 stop; B0 in one such session) stay: the first acts only where legalization fails,
   which r19's build never did; the second was not run in r20, as no build reached the ECO.
+
+The congested route run again
+-----------------------------
+
+The global-route stage was run again on this build's tree database (``4_cts.odb`` of the r20 build
+folder, 4 threads, ``flow/scripts/grt_pre.tcl`` of ``c6d2fcc``, by the flow's ``do-5_1_grt`` with the
+recipe's settings). It repeated the first try step by step: overflow 0 in the first route (26.76% of
+the resources used), the same DPL-0036 on ``wire26960`` and its retry, the repair's 180 buffers and
+687 hold buffers, and GRT-0116 in the incremental route after the repair. Where that route ends in
+congestion, ``c6d2fcc`` routes every net again with the stage's congestion iterations::
+
+    grt_pre: incremental global routing ended in congestion (GRT-0116); every net is routed again
+    Total          5376162       1446718           26.91%             0 /  0 /  0
+    [INFO GRT-0014] Routed nets: 97657
+    5_1_grt                         3849           3015 acf4cd8b59509591f60a
+
+So the congestion lay in the incremental route's bookkeeping, not in the placement: every net of the
+same placement routed from scratch has no overflow, at 26.91% use against 26.76% before the repair.
+The stage wrote its database (3,849 s, 3.0 GB). That database was not routed further.
