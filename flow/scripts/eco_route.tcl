@@ -37,7 +37,10 @@ foreach pin $pins {
   }
   set inst [find_inst $block [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
-    error "eco_route: no cell for the pin $pin without access"
+    # The list names pins of the placements it was found on; a netlist of another synthesis (r21:
+    # the tracker's registers named by entry) may not have the cell.
+    puts "eco_route: $pin had no access point on an earlier placement; no such cell in this netlist, not used"
+    continue
   }
   set around [nets_of [concat [list $inst] [dict values [cells_beside [list $inst] $rows $reach_x $reach_y]]]]
   puts "eco_route: $pin had no access point; [free_wires $around] nets of its cell and the cells beside it are routed again"
