@@ -231,6 +231,11 @@ foreach name [dict keys $changed_nets] {
   }
   est::estimate_parasitic_net $sta_net
 }
+# The timer keeps the delays that it computed from A0's extraction until told that they are stale; on
+# r19's database the moved completion nets timed as in A0 without this (+10.4 ps worst setup before and
+# after their estimate; -174.2 ps with it), so the repair saw no violation there, and B0's sign-off
+# then failed setup on cpl_ready (-26.3 ps) and slew on the completion port buffers (0.430 ns).
+sta::delays_invalid
 puts "b0: [dict size $changed_nets] nets estimated again from the new pin and buffer places"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
