@@ -130,19 +130,19 @@ eco: $(RESULTS)/6_eco.done
 # Where threshold swaps alone close the round, the ECO writes its database and routes nothing
 # (6_eco_route.txt says so). Otherwise the repair writes a checkpoint, and each routing attempt is a
 # session of its own, since a router run that stops on a pin without access point (DRT-1231) leaves
-# no wire in its database. The first attempt routes only the changed nets; where it stops on such a
-# pin, the second routes every net again from the checkpoint's guides. Any other failure ends the stage.
+# no wire in its database. The first attempt routes only the changed nets, in at most ten iterations;
+# where it stops on such a pin or ends with violations, the second routes every net again from the
+# checkpoint's guides. A failure of the second ends the stage.
 ECO_ROUTE = ECO_ROUTE_START=6_eco_unrouted.odb ECO_ROUTE_SDC=6_pre_eco.sdc ECO_ROUTE_ACCESS=6_eco_access.txt \
 	ECO_ROUTE_DRC=6_eco_drc.rpt
 
 $(RESULTS)/6_eco.done: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) $(ECO_VT) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	grep -q '^none' $(RESULTS)/6_eco_route.txt || for attempt in 1 2; do \
-	  listed=$$(wc -l < $(RESULTS)/6_eco_access.txt); \
 	  all=$$(test $$attempt = 1 && echo 0 || echo 1); \
 	  if ECO_ROUTE_ALL=$$all $(ECO_ROUTE) $(ORFS_BACKEND) $(ECO_VT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	      RUN_LOG_NAME_STEM=6_eco_route_$$attempt; then break; fi; \
-	  test $$attempt -lt 2 && test $$(wc -l < $(RESULTS)/6_eco_access.txt) -gt $$listed || exit 1; \
+	  test $$attempt -lt 2 || exit 1; \
 	done
 	$(ORFS_BACKEND) $(ECO_VT) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@

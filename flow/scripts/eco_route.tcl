@@ -3,8 +3,8 @@
 # other wire as it is. A run of the router that stops on an error leaves the database without any
 # wire, so each attempt is a session of its own: where a pin had no access point (DRT-1231), its name
 # is added to the round's access list, the session ends, and the next one routes the nets of that
-# pin's cell and of the cells beside it again too. The caller runs this script again while the list
-# grows. Where an attempt that keeps the other wires has stopped, the next one (ECO_ROUTE_ALL = 1)
+# pin's cell and of the cells beside it again too. An attempt that ends with violations fails as well.
+# Where an attempt that keeps the other wires has failed, the next one (ECO_ROUTE_ALL = 1)
 # destroys every signal wire and routes all nets again from the checkpoint's guides, as the main route
 # did; the checkpoint holds a guide for every routed net.
 #   ECO_ROUTE_ALL    1 to route every net again from its guide, else 0
@@ -62,7 +62,10 @@ if {$::env(ECO_ROUTE_ALL) eq "1"} {
   puts "eco_route: every net is routed again from its guide; [free_wires $signal_nets] wires destroyed"
   set end_iteration 64
 } elseif {$::env(ECO_ROUTE_ALL) eq "0"} {
-  set end_iteration 30
+  # On r21's placement the incremental route of 711 nets went 1,624, 132, 84, 60, 52, 50, 50, 50
+  # violations in its first eight iterations, about seven minutes each, and was stopped; ten iterations
+  # show whether it converges, and where it does not the next attempt routes every net again.
+  set end_iteration 10
 } else {
   error "eco_route: ECO_ROUTE_ALL is $::env(ECO_ROUTE_ALL), not 0 or 1"
 }
@@ -81,6 +84,15 @@ if {$failed} {
     puts "eco_route: $pin has no access point; added to $access_file"
   }
   error "eco_route: detailed routing failed: $message"
+}
+# The router's own count after its last iteration; a route that ends with violations fails the attempt.
+set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+if {![llength $counts]} {
+  error "eco_route: the router reported no violation count"
+}
+set remaining [lindex $counts end]
+if {$remaining > 0} {
+  error "eco_route: $remaining violations after $end_iteration iterations; the route did not converge"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
