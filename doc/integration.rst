@@ -29,8 +29,12 @@ the synthesized one). The outline, pins, clock tree, grid and
 routing of r19 are r16's, so the r16 figures below for these stand for r19's database too; the
 timing of r16 does not (r19's ECO swapped cells to SLVT and RVT). ``make handoff`` rebuilt A0's views from
 r19's final database (*r19 hand-off*; the clock table below is from it); tables marked r16 hand-off
-were not redone from those views. No B0 database has been built from r19's: each B0 figure is marked "to be measured"
-and listed at the end.
+were not redone from those views. A B0 trial on r19's database (run r21, ``runs/r21_entry_names.rst``)
+routed and passed its disturbance report and project checks, but failed sign-off on the completion
+paths with a script fault since fixed, so no B0 figure below is from it: each B0 figure is marked "to
+be measured" and listed at the end. Run r21 also rebuilt A0 with another synthesis setting (new
+placement, no final database yet); every A0 figure here stays r16's or r19's until a final database of
+that build has its hand-off views.
 
 
 Outline and pins

@@ -44,4 +44,7 @@ r19  592f699  sign-off   +16.0   0.000     +4.8      0         0        43,723  
 r20  79312da  placement  met     0.000     +10.0     not run   not run  43,723    not read  r20_packed_tracker.rst
 r20  79312da  tree       -2.9    not read  +10.0     not run   not run  43,723    not read  r20_packed_tracker.rst
 r20  236254a  grt        -25.0   not read  not read  GRT-0116  not run  43,723    not read  r20_packed_tracker.rst
+r21  c6d2fcc  grt        -32.9   not read  +15.0     0         not run  43,723    not read  r21_entry_names.rst
+r21  c6d2fcc  routed     -22.2   not read  -3.6      0         0        43,723    not read  r21_entry_names.rst
+r21  c6d2fcc  sign-off   -22.2   0.134     -0.8      0         not run  43,723    not read  r21_entry_names.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

@@ -19,14 +19,21 @@ filler and tap cells not drawn (`make unit-image`). The routed picture of r16 is
 Sign-off figures come from the machine's `signoff` command on run r19's routed A0 database
 (`runs/r19_closing_run.rst`; `runs/signoff.csv` from its recorded run), at SS (0.63 V, 100 C), TT and
 FF with extracted parasitics and 5% derates. Flow figures are the flow's own timing at that stage.
-**A0 is not signed off** (its sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone, which stands in `signoff/pending` with its cause, so the verdict with that list is open, not passed), and **B0 has no routed database from r19**; every miss
-stands in `signoff/pending`. Run r20 (`runs/r20_packed_tracker.rst`) found the cause of the `rtl` miss and an RTL form that passes it, but did not get past global routing; its figures are not in this table.
+**A0 is not signed off**: r19's sign-off run ends `SIGNOFF FAIL` on the `rtl` check alone. Run r21
+(`runs/r21_entry_names.rst`, commit `c6d2fcc`) rebuilt A0 from a clean clone with synthesis that keeps
+the tracker's registers named by entry (RTL unchanged): `rtl` passes on its floorplan netlist and on its
+routed database before the ECO, but its ECO's routing did not converge (50 violations from the sixth
+iteration on) and was stopped, so r21 has no final A0 database, GDS or whole sign-off run, and `make`
+on this commit rebuilds r21's netlist, not r19's. **B0 is not signed off**: a B0 trial on r19's routed
+database routed to 0 violations and passed its disturbance report and project checks, and its sign-off
+failed setup and slew on the completion paths (cause found and fixed in the script, not routed again)
+besides `rtl` and `record`. Figures below are r19's unless a row names r21.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | setup, sign-off | no negative slack, both modes, SS and FF | +16.0 ps at SS in func (`u_ingress.port_user[37]` to `header_length[6]`), +160.8 ps at TT, +226.4 ps at FF; shift +487.4 ps at SS | r19 sign-off, `592f699` |
 | hold, sign-off | no negative slack, both modes and corners | +9.3 ps at SS, +9.4 ps at TT (`scan_in[8]` to `u_tracker.exhausted[19]/SI`), +4.8 ps at FF (`scan_in[19]` to `u_walker.piece[3]/SI`), both modes | r19 sign-off, `592f699` |
-| RTL match of the final netlist | sign-off `rtl` | **fails**: 100 of 15,160 registers and 8 snapshot macro enables reported as differing; 480 RTL and 524 netlist registers of `u_tracker`'s arrays paired with no partner (see Status). With the tracker's registers packed it passes, 6 of 6 items, on r20's floorplan database (`79312da`), which was not routed | r19 sign-off, `592f699`; r20 |
+| RTL match of the final netlist | sign-off `rtl` | r19: **fails**, 100 of 15,160 registers and 8 snapshot macro enables reported as differing (the tracker's arrays widened by synthesis, see Status). r21: passes, 6 of 6 items, on the floorplan netlist and on the routed database before the ECO; not run on a final database | r19 sign-off, `592f699`; r21 `--only` runs, `c6d2fcc` |
 | equivalence to synthesis | sign-off `equiv` | passes: 15,405 of 15,405 registers, 791 outputs and 2,572 macro inputs of the final netlist proved equal to the synthesized netlist | r19 sign-off, `592f699` |
 | `core_clk` setup, placed | 0.943 ns, 28 ps uncertainty | +0.3 ps after the placement repair; -39.6 ps after global routing; -32.0 ps extracted before the ECO | r19, `870f3b9` |
 | router's count | 0 after detailed routing and after every ECO round | 0 after detailed routing (30,566 in the first iteration); the ECO routed nothing (threshold swaps only) | r19, project check `router` |
@@ -44,7 +51,7 @@ stands in `signoff/pending`. Run r20 (`runs/r20_packed_tracker.rst`) found the c
 | scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r19, project checks |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 95% (19 of 20) in control logic; the survivor is the decoder's `DT_CAPTURE` mutant, equivalent at the ports (the specification says why; a bench assertion shows the condition) | r19 sign-off |
-| tree-stage hold buffers | cut at their cause (open) | 8,455, as in r16: not cut | r19 |
+| tree-stage hold buffers | cut at their cause (open) | 8,455, as in r16: not cut; 7,742 on r21's netlist (not a fix at the cause) | r19; r21 |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
 The design is one flat level: flat timing across a hierarchy does not apply.
@@ -86,7 +93,7 @@ A stage reruns when the content of its inputs changes; `build/` may be a link to
 | `constraints/` | one SDC per mode (`func`, `shift`) and their shared part |
 | `flow/` | flow settings (`config.mk` to placement, `backend.mk` after it) and hooks: scan, floorplan, macros, pins, power grid, clock trees, sweep and ECO |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits, the IR feed points and the pending list |
+| `signoff/` | sign-off configuration, the locked limits, the IR feed points and, where a sign-off miss stands, the pending list (`signoff/pending`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of flow runs and a record of each run that decided something |
 
@@ -101,7 +108,9 @@ or a failing test, recorded the same way.
 
 After r19 the tracker's per-message registers were packed (`7e8b4d2`, `79312da`, reason: r19's
 `rtl` report) and taken back (`d000657`), since that build did not route (run r20). The RTL in `rtl/`
-is r19's.
+is r19's; from `c6d2fcc` synthesis reads it without implicit memory inference
+(`SYNTH_SLANG_ARGS = --no-implicit-memories` in `flow/config.mk`), which keeps those registers named by
+entry.
 
 Release: none. Release 1.0 waits for A0 and B0 to pass sign-off, or for each miss to stand with
 three well-founded attempts, and for a clean `make signoff` of the release commit.
@@ -118,46 +127,50 @@ setup (-32.0 ps extracted before it, +16.0 ps at sign-off) and hold (-0.1 ps bef
 sign-off) by threshold swaps alone: 922 cells to SLVT and 3,461 to RVT, no cell moved and no wire
 changed.
 
-Open (each in `signoff/pending` with its figure and cause, or listed here):
-- **Sign-off `rtl` on A0** (`signoff/pending`): the flow's synthesis takes `u_tracker`'s per-message
-  arrays, whose 32 entries are all read at once, for memories and widens each to two words of 16
-  entries, so that their flip-flops are named by half and flat bit (`length[0][0..319]`) where the
-  check's reading of the RTL names them by entry (`outstanding[31][6]`): 480 RTL and 524 netlist
-  registers get no partner, and 100 next states and 8 snapshot macro enables are reported as
-  differing. In the same r19 run `equiv` proves every register, output and macro input of the final
-  netlist equal to the synthesized netlist, and `gatesim` passes the bench on both netlists. With all
-  six per-message registers packed (`79312da`) the check passes on that netlist, 6 of 6 items; that
-  build placed 10,725 hold buffers at the tree stage (r19: 8,455) and its global routing ended in
-  congestion (GRT-0116) after repair, so the packed form is not in the released RTL
-  (`runs/r20_packed_tracker.rst`). Next: read that build's congestion map.
-- **B0** has no routed database from r19: `make b0` on r19's final A0 database moved the 130
-  completion pins (M4, from 196.140 um up the east edge), made 321 SLVT swaps, added 70 cells and
-  resized 23, destroyed 2,555 wires and routed: 12,157 violations after the first iteration, 549 after
-  the second, then DRT-1231 on `u_walker.piece[32]/SI`, the pin that stopped A0's first ECO routing
-  attempt too; the session ended during the second attempt. B0's sign-off, project checks and
-  disturbance report were therefore not run on r19. The scripts, SDCs, sign-off configuration and the
-  disturbance report's self-test stand. B0's routing is now one session that routes every net again
-  from the checkpoint's guides (`flow/b0.mk`), since the incremental attempt stopped as A0's did; it
-  has not been run.
-- **The closing run**: r20, meant as one `make signoff` of one commit, stopped in global routing
-  (above). r19, the last complete run, was not one `make signoff` of one commit with no change during it: the clone was
-  fast-forwarded twice, each time to a commit that changes only the ECO's scripts, and the ECO and
-  everything after it ran again; the sign-off and project checks were run by the commands of the
-  recipe, A0's before the B0 build (`runs/r19_closing_run.rst`).
-- **ECO routing**, where swaps cannot close a round, does not converge on this placement when only
-  the changed nets are routed (above); r19 needed none. Routing every net again from its guides is now
-  the scripted second attempt (about an hour, as the main route); it has not been run.
-- **Hold buffers of the tree stage**: 8,455 (about 9% of the cells), split by class in
-  `runs/r17_r18_closure.rst`; not cut.
+Open (listed here; there is no `signoff/pending` file, as no sign-off run of this commit's final database exists to list a miss of):
+- **Sign-off `rtl` on A0**: r19's synthesis took `u_tracker`'s per-message arrays, whose 32 entries
+  are all read at once, for memories and widened each to two words of 16 entries, so that their
+  flip-flops were named by half and flat bit (`length[0][0..319]`) where the check names them by entry:
+  r19 fails `rtl`. Synthesis without implicit memories (`c6d2fcc`) keeps the RTL unchanged and the
+  names by entry; on run r21's netlist `rtl` passes, 6 of 6 items, on the floorplan database and on the
+  routed database before the ECO (`runs/r21_entry_names.rst`). It is closed only when a final database
+  of this synthesis passes the whole sign-off.
+- **A0 of this commit has no final database**: run r21 (clean clone of `c6d2fcc`, 14 threads) placed
+  and routed to 0 router violations (7,742 tree-stage hold buffers; setup -22.2 ps and hold -3.6 ps
+  before the ECO). The ECO's threshold swaps gave +16.3 ps of setup, but 23 slew and capacitance misses
+  needed 7 new cells, and the incremental routing of their 711 nets went 1,624, 132, 84, 60, 52, 50,
+  50, 50 violations in eight iterations of about seven minutes and was stopped. `0eb1957` limits that
+  attempt to ten iterations and routes every net again from its guides where it fails (about 80
+  minutes, as the main route); not run. Fifteen sign-off checks run on r21's database before the ECO
+  (`--only`, `runs/r21/pre_eco_signoff.txt`): 13 pass, `rtl`, `equiv`, `routing`, `clocks`, `ir` and
+  `power` among them; `slack` (setup -22.2 ps at SS on 11 endpoints, hold -0.8 ps at FF on one) and
+  `electrical` (slew 0.334 ns at FF) fail, which is what the ECO repairs.
+- **B0**: the B0 trial on r19's routed database (`runs/r21_entry_names.rst`) moved the 130 completion
+  pins, routed every net again from the checkpoint's guides to 0 violations (1 h 32 min), and passed
+  the disturbance report (70 cells added, 146 moved, 0.21% against the 4% cap, 0 clock tree
+  differences; excerpt in `runs/r21/b0_trial_disturbance.txt`) and all seven project checks. Its
+  sign-off passed 26 checks (`frozen`, `equiv`, `routing`, `drc`, `lvs`, `ir` among them) and failed
+  `slack` (setup -26.3 ps at SS, `cpl_ready` to `u_tracker.state[1][1]`), `electrical` (slew 0.430 ns
+  on completion port buffers), `rtl` (r19's netlist) and `record` (no recorded B0 run). The first two
+  had one cause in `flow/scripts/b0.tcl`: the timer kept A0's delays for the moved nets after their new
+  estimate; `e211d31` invalidates them (the script alone then reads -174.2 ps before its repair and
+  +12.2 ps after it, with 93 cells added). Not routed or signed off since. No B0 hand-off views.
+- **The closing run**: no run is one `make signoff` of one commit: r21's clone took in `31c5d95` (the
+  ECO's access list named a cell of r19's netlist) and `e211d31` during the run, each changing only
+  scripts after detailed routing.
+- **ECO routing** where swaps cannot close a round has not yet converged on any placement when only
+  the changed nets are routed (r19 trials, r21); routing every net from its guides converged in B0's
+  trial.
+- **Hold buffers of the tree stage**: 8,455 on r19 (about 9% of the cells), split by class in
+  `runs/r17_r18_closure.rst`; 7,742 on r21's netlist; not cut at the cause.
 - **The walker's setup loss after routing** (clock skew between level-2 branches of the register
-  tree, `runs/r17_r18_closure.rst`) is recovered by SLVT swaps in the ECO (922 cells, 1.0%), not fixed
-  at its cause.
+  tree, `runs/r17_r18_closure.rst`) is recovered by SLVT swaps in the ECO (922 cells, 1.0% on r19),
+  not fixed at its cause.
 - The ECO times input-port budgets over three corners at once, and sign-off at each corner alone,
   which picks another reference register (r19: +8.0 ps in the ECO, -5.4 ps in sign-off before the
   port margin); the ECO's 25 ps margin on input-port paths covers it, measured on one run only.
-- Hand-off views: `make handoff` built and read back A0's views from r19's final database (after a fix
-  to the copying of the sign-off reports, `b85198d`); B0's views wait for B0. `doc/integration.rst`
-  marks which of its figures are still r16's.
+- Hand-off views: `make handoff` built and read back A0's views from r19's final database; none from
+  r21 (no final database) and none for B0. `doc/integration.rst` figures are r16's and r19's.
 - Release 1.0 is not made.
 
 `signoff` (version 1.6d on this machine) is the sign-off, and a tool this project needs; only its
