@@ -1,5 +1,5 @@
 Run r20: the tracker's registers packed, the rtl check passing, and global routing congested
-===========================================================================================
+============================================================================================
 
 Meant as the closing run of A0 and B0 from one commit: a clean clone with an empty build folder and
 ``make signoff FLOW_THREADS=14 SIGNOFF_ARGS=--record``. It stopped in global routing twice and was
