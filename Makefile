@@ -123,27 +123,24 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 
 # TIMING ECO
 # With the parasitics that the final stage extracted, the ECO repairs slew, setup and hold on the
-# routed database at SS, TT and FF and routes only the nets it changed; the final report is then made
-# again from its result, and the GDS from that.
+# routed database at SS, TT and FF and routes the nets again where it changed cells; the final report
+# is then made again from its result, and the GDS from that.
 eco: $(RESULTS)/6_eco.done
 
 # Where threshold swaps alone close the round, the ECO writes its database and routes nothing
-# (6_eco_route.txt says so). Otherwise the repair writes a checkpoint, and each routing attempt is a
-# session of its own, since a router run that stops on a pin without access point (DRT-1231) leaves
-# no wire in its database. The first attempt routes only the changed nets, in at most ten iterations;
-# where it stops on such a pin or ends with violations, the second routes every net again from the
-# checkpoint's guides. A failure of the second ends the stage.
+# (6_eco_route.txt says so). Otherwise the repair writes a checkpoint, and one session routes every net
+# again from the checkpoint's guides, as B0 does. (Routing only the changed nets with the other wires
+# kept went 1,624, 132, 84, 60, 52, 50, 50, 50 violations on r21's placement, 14 M1 and 26 M2 spacing
+# left in passes of 20 minutes each; the route of every net from its guides converged to none on the
+# B0 trial and in each main route. ECO_ROUTE_ALL = 0 keeps the changed-net mode of the script.)
+ECO_ROUTE_ALL ?= 1
 ECO_ROUTE = ECO_ROUTE_START=6_eco_unrouted.odb ECO_ROUTE_SDC=6_pre_eco.sdc ECO_ROUTE_ACCESS=6_eco_access.txt \
 	ECO_ROUTE_DRC=6_eco_drc.rpt
 
 $(RESULTS)/6_eco.done: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(ORFS_BACKEND) $(ECO_VT) CORNERS="slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	grep -q '^none' $(RESULTS)/6_eco_route.txt || for attempt in 1 2; do \
-	  all=$$(test $$attempt = 1 && echo 0 || echo 1); \
-	  if ECO_ROUTE_ALL=$$all $(ECO_ROUTE) $(ORFS_BACKEND) $(ECO_VT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=6_eco_route_$$attempt; then break; fi; \
-	  test $$attempt -lt 2 || exit 1; \
-	done
+	grep -q '^none' $(RESULTS)/6_eco_route.txt || ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) $(ECO_ROUTE) $(ORFS_BACKEND) $(ECO_VT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(ORFS_BACKEND) $(ECO_VT) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	touch $@
 
@@ -170,25 +167,30 @@ include flow/image.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# From a clean checkout: A0 to GDS, B0 from A0's routed database, the whole sign-off run of each, the
-# project's own checks of each, and B0's disturbance report. SIGNOFF_ARGS=--record writes the runs'
-# figures to runs/signoff.csv, for the record check of later runs.
+# From a clean checkout: A0 to GDS, the whole sign-off run of A0 and the project's own checks of it,
+# then B0 from A0's routed database, its sign-off run, its project checks and its disturbance report.
+# A0's verdict so comes before B0's routing. SIGNOFF_ARGS=--record writes the runs' figures to
+# runs/signoff.csv, for the record check of later runs.
 SIGNOFF_OUT  := $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := full project b0_build b0_run project_b0 disturbance
 
-signoff: $(RESULTS)/6_final.gds $(B0_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/pearlite_dtu.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff/full.log 2>&1; \
 		echo $$? > $(BUILD)/signoff/full.status
+	@tail -n 1 $(BUILD)/signoff/full.log
 	scripts/project_checks.sh A0; echo $$? > $(BUILD)/signoff/project.status
-	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_B0_ARGS="$(SIGNOFF_ARGS)"; echo $$? > $(BUILD)/signoff/b0_run.status
-	scripts/project_checks.sh B0; echo $$? > $(BUILD)/signoff/project_b0.status
-	$(MAKE) --no-print-directory b0-disturbance; echo $$? > $(BUILD)/signoff/disturbance.status
-	@tail -n 1 $(BUILD)/signoff/full.log $(BUILD)/signoff/b0.log
-	@for status in full project b0_run project_b0 disturbance; do \
-	  echo "$$status: $$(cat $(BUILD)/signoff/$$status.status)"; done
-	@for status in full project b0_run project_b0 disturbance; do \
-	  test "$$(cat $(BUILD)/signoff/$$status.status)" = 0 || exit 1; done
+	$(MAKE) --no-print-directory b0; echo $$? > $(BUILD)/signoff/b0_build.status
+	@# Without B0's GDS its three steps fail at once rather than build B0 a second time.
+	test "$$(cat $(BUILD)/signoff/b0_build.status)" = 0 && \
+		$(MAKE) --no-print-directory signoff-b0 SIGNOFF_B0_ARGS="$(SIGNOFF_ARGS)"; echo $$? > $(BUILD)/signoff/b0_run.status
+	test "$$(cat $(BUILD)/signoff/b0_build.status)" = 0 && scripts/project_checks.sh B0; echo $$? > $(BUILD)/signoff/project_b0.status
+	test "$$(cat $(BUILD)/signoff/b0_build.status)" = 0 && $(MAKE) --no-print-directory b0-disturbance; \
+		echo $$? > $(BUILD)/signoff/disturbance.status
+	@tail -n 1 $(BUILD)/signoff/full.log $(BUILD)/signoff/b0.log || true
+	@for status in $(SIGNOFF_STEPS); do echo "$$status: $$(cat $(BUILD)/signoff/$$status.status)"; done
+	@for status in $(SIGNOFF_STEPS); do test "$$(cat $(BUILD)/signoff/$$status.status)" = 0 || exit 1; done
 
 project-checks: $(RESULTS)/6_final.gds
 	scripts/project_checks.sh A0
