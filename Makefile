@@ -129,7 +129,8 @@ eco: $(RESULTS)/6_eco.done
 
 # Where threshold swaps alone close the round, the ECO writes its database and routes nothing
 # (6_eco_route.txt says so). Otherwise the repair writes a checkpoint, and one session routes every net
-# again from the checkpoint's guides, as B0 does. (Routing only the changed nets with the other wires
+# again from the checkpoint's guides, as B0 does, with up to two repair rounds where a few violations
+# remain (flow/scripts/eco_route.tcl). (Routing only the changed nets with the other wires
 # kept went 1,624, 132, 84, 60, 52, 50, 50, 50 violations on r21's placement, 14 M1 and 26 M2 spacing
 # left in passes of 20 minutes each; the route of every net from its guides converged to none on the
 # B0 trial and in each main route. ECO_ROUTE_ALL = 0 keeps the changed-net mode of the script.)

@@ -264,3 +264,81 @@ proc start_access_list {path} {
     close [open $path w]
   }
 }
+
+# The router's own count after the last iteration of one run, from the run's text
+proc router_count {text} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    error "eco_route: the router reported no violation count"
+  }
+  return [lindex $counts end]
+}
+
+# A net by the name that a router report gives it, with or without the escapes of the netlist
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# The markers of a router report: their number, the number of cells within pad um of a marker, and
+# the signal nets that the markers name or that those cells connect. A marker without its box, or a
+# source net or cell that the netlist lacks, is an error.
+proc marker_nets {block report pad} {
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round($pad * $dbu)}]
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set nets [dict create]
+  set boxes {}
+  set markers 0
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [find_net $block $name]
+          if {$net eq "NULL"} {
+            error "eco_route: net $name of $report is not in the netlist"
+          }
+          if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          set inst [find_inst $block $name]
+          if {$inst eq "NULL"} {
+            error "eco_route: cell $name of $report is not in the netlist"
+          }
+          foreach net [nets_of [list $inst]] {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+        [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    }
+  }
+  if {!$markers || [llength $boxes] != $markers} {
+    error "eco_route: $report has $markers markers and [llength $boxes] boxes"
+  }
+  set near {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        lappend near $inst
+        break
+      }
+    }
+  }
+  foreach net [nets_of $near] {
+    dict set nets [$net getName] $net
+  }
+  return [list $markers [llength $near] [dict values $nets]]
+}

@@ -4,9 +4,11 @@
 # wire, so each attempt is a session of its own: where a pin had no access point (DRT-1231), its name
 # is added to the round's access list, the session ends, and the next one routes the nets of that
 # pin's cell and of the cells beside it again too. An attempt that ends with violations fails as well.
-# Where an attempt that keeps the other wires has failed, the next one (ECO_ROUTE_ALL = 1)
-# destroys every signal wire and routes all nets again from the checkpoint's guides, as the main route
-# did; the checkpoint holds a guide for every routed net.
+# With ECO_ROUTE_ALL = 1 the session destroys every signal wire and routes all nets again from the
+# checkpoint's guides, as the main route did; the checkpoint holds a guide for every routed net.
+# Where the router ends with a few violations, up to two repair rounds follow in the same session:
+# the wires of the nets that its markers name, and of the cells within 0.5 um of each marker, are
+# destroyed and those nets routed again.
 #   ECO_ROUTE_ALL    1 to route every net again from its guide, else 0
 #   ECO_ROUTE_START  the checkpoint in the results folder (every guide kept)
 #   ECO_ROUTE_SDC    its constraints in the results folder
@@ -60,7 +62,10 @@ if {$::env(ECO_ROUTE_ALL) eq "1"} {
     error "eco_route: $unguided routed nets have no guide, so not every net can be routed again"
   }
   puts "eco_route: every net is routed again from its guide; [free_wires $signal_nets] wires destroyed"
-  set end_iteration 64
+  # r22's route of every net went 29,863, 4,304, 3,298, 114, 5, 5 violations in its first six
+  # iterations and held one M4 spacing violation from the 17th to the 27th; later iterations cost a
+  # minute and a half each, so a repair round takes over after the 30th.
+  set end_iteration 30
 } elseif {$::env(ECO_ROUTE_ALL) eq "0"} {
   # On r21's placement the incremental route of 711 nets went 1,624, 132, 84, 60, 52, 50, 50, 50
   # violations in its first eight iterations, about seven minutes each, and was stopped; ten iterations
@@ -71,28 +76,55 @@ if {$::env(ECO_ROUTE_ALL) eq "1"} {
 }
 puts "eco_route: [keep_guides_of_unrouted $block] nets to route"
 
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_DRC) -droute_end_iter $end_iteration -verbose 1
-} message]
-set text [utl::teeStringEnd]
-if {$failed} {
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] && $pin ni $pins} {
-    set stream [open $access_file a]
-    puts $stream $pin
-    close $stream
-    puts "eco_route: $pin has no access point; added to $access_file"
+set report $::env(REPORTS_DIR)/$::env(ECO_ROUTE_DRC)
+set repair_rounds 2
+set repair_pad 0.5
+set repair_limit 200
+for {set round 0} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] && $pin ni $pins} {
+      set stream [open $access_file a]
+      puts $stream $pin
+      close $stream
+      puts "eco_route: $pin has no access point; added to $access_file"
+    }
+    error "eco_route: detailed routing failed: $message"
   }
-  error "eco_route: detailed routing failed: $message"
-}
-# The router's own count after its last iteration; a route that ends with violations fails the attempt.
-set counts [regexp -all -inline {Number of violations = (\d+)} $text]
-if {![llength $counts]} {
-  error "eco_route: the router reported no violation count"
-}
-set remaining [lindex $counts end]
-if {$remaining > 0} {
-  error "eco_route: $remaining violations after $end_iteration iterations; the route did not converge"
+  # The router's own count after its last iteration; a route that ends with violations after the
+  # repair rounds fails the stage.
+  set remaining [router_count $text]
+  puts "eco_route: round $round ends with $remaining violations in the router's count"
+  if {$remaining == 0} {
+    break
+  }
+  if {$round >= $repair_rounds} {
+    error "eco_route: $remaining violations after $repair_rounds repair rounds; the route did not converge"
+  }
+  if {$remaining > $repair_limit} {
+    error "eco_route: $remaining violations after $end_iteration iterations, more than a repair round takes ($repair_limit)"
+  }
+  lassign [marker_nets $block $report $repair_pad] markers cells nets
+  set guided {}
+  set unguided 0
+  foreach net $nets {
+    if {[llength [$net getGuides]]} {
+      lappend guided $net
+    } else {
+      incr unguided
+    }
+  }
+  puts "eco_route: repair round [expr {$round + 1}]: $markers markers name or lie within $repair_pad um of\
+    [llength $nets] nets ($cells cells); [free_wires $guided] wires destroyed, $unguided nets without guides kept"
+  if {![llength $guided]} {
+    error "eco_route: no net of the markers has a guide to be routed again from"
+  }
+  puts "eco_route: [keep_guides_of_unrouted $block] nets to route"
+  set end_iteration 20
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -63,8 +63,8 @@ The design is one flat level: flat timing across a hierarchy does not apply.
 | `make test` | the checks that run on every change (also `.ci/run`); ends with `N passed, N failed` |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages into `build/flow/`; `place` includes the timing repair after detailed placement |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, the final report, the GDS |
-| `make eco` | the ECO on the routed database from the final extraction at SS, TT and FF: SLVT swaps on setup paths, RVT swaps on hold paths (input ports with a margin of their own); only where swaps do not close the round, new cells, placed with every other cell locked, and routing of the changed nets alone in a session of its own (`flow/scripts/eco_route.tcl`), and where that stops on a pin without access point, every net again from its guides; then the final report again |
-| `make signoff` | from a clean checkout: A0 to GDS, B0 from A0's routed database, both `signoff run`s (`signoff/pearlite_dtu.toml`, `signoff/pearlite_dtu_b0.toml`), the project checks of each (`scripts/project_checks.sh A0`, `B0`) and the disturbance report; outside CI |
+| `make eco` | the ECO on the routed database from the final extraction at SS, TT and FF: SLVT swaps on setup paths, RVT swaps on hold paths (input ports with a margin of their own); only where swaps do not close the round, new cells, placed with every other cell locked, and then every net routed again from its guides in a session of its own (`flow/scripts/eco_route.tcl`; `ECO_ROUTE_ALL=0` routes only the changed nets); then the final report again |
+| `make signoff` | from a clean checkout: A0 to GDS, its `signoff run` (`signoff/pearlite_dtu.toml`) and project checks (`scripts/project_checks.sh A0`), then B0 from A0's routed database, its `signoff run` (`signoff/pearlite_dtu_b0.toml`), project checks (`B0`) and the disturbance report; the status of each step is printed at the end; outside CI |
 | `make project-checks` | the project's own checks on A0: scan shift, four-state simulation, utilization, outline and targets, clock insertion and skew at both corners, SLVT share, the router's count |
 | `make b0`, `make signoff-b0`, `make b0-disturbance` | the B0 revision (`flow/b0.mk`, `flow/scripts/b0.tcl`) into `build/flow/results/asap7/pearlite_dtu/b0/`, its sign-off, and the report of what B0 added, removed, resized and moved against A0 and of any clock tree difference (fails over 4% or on any clock difference) |
 | `make port-slack` | A0's port paths by group under A0's and B0's func budgets at SS, TT and FF, into `build/reports/port_slack.txt` |
