@@ -47,4 +47,5 @@ r20  236254a  grt        -25.0   not read  not read  GRT-0116  not run  43,723  
 r21  c6d2fcc  grt        -32.9   not read  +15.0     0         not run  43,723    not read  r21_entry_names.rst
 r21  c6d2fcc  routed     -22.2   not read  -3.6      0         0        43,723    not read  r21_entry_names.rst
 r21  c6d2fcc  sign-off   -22.2   0.134     -0.8      0         not run  43,723    not read  r21_entry_names.rst
+r22  7a18b75  sign-off   +6.6    0.000     +5.9      0         0        43,723    93,165    r22_eco_route.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

@@ -3,16 +3,16 @@ pearlite_dtu,bench_cycles,5382
 pearlite_dtu,bench_ingress_beats_per_kcycle,1000
 pearlite_dtu,bench_unaligned_write_ps_per_packet,4245
 pearlite_dtu,bench_write_beats_per_kcycle,1000
-pearlite_dtu,cell_area_um2,13132.9
+pearlite_dtu,cell_area_um2,12994.8
 pearlite_dtu,core_area_um2,43722.5
 pearlite_dtu,die_area_um2,45533.4
 pearlite_dtu,excepted_endpoints,348
 pearlite_dtu,exceptions,11
-pearlite_dtu,hold_slack_ns,0.004846
+pearlite_dtu,hold_slack_ns,0.005903
 pearlite_dtu,max_delays_ns,0.9
 pearlite_dtu,period_ns,0.943
-pearlite_dtu,power_mw,135.619
-pearlite_dtu,setup_slack_ns,0.016
-pearlite_dtu,synth_cells,79767
-pearlite_dtu,timed_endpoints,66481
-pearlite_dtu,wire_length_um,823547
+pearlite_dtu,power_mw,135.457
+pearlite_dtu,setup_slack_ns,0.006572
+pearlite_dtu,synth_cells,78939
+pearlite_dtu,timed_endpoints,66461
+pearlite_dtu,wire_length_um,810712
