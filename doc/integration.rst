@@ -11,30 +11,53 @@ completion pins and takes new port budgets.
 
 Every figure names the run that gave it:
 
-- *r16 sign-off* is the whole sign-off run of run r16 (commit ``9819440``), on the routed A0 database
-  after its ECO, recorded in the r14 to r16 run record.
-- *r16 clock report* is ``scripts/clock_report.tcl`` on that database in the same run.
-- *r16 hand-off* is ``make handoff`` on that same database, which also measures the clocks at all
-  three corners.
-- *r19* is run r19 (record ``runs/r19_closing_run.rst``): the same placement, tree and routing as r16,
-  rebuilt from a clean clone, with an ECO of threshold swaps only (no cell moved, no wire changed);
-  *r19 sign-off* is its sign-off run, recorded in ``runs/signoff.csv``; *r19 port slack* is
-  ``make port-slack`` on its database (``runs/r19/port_slack.txt``).
+- *r22 sign-off* is the whole sign-off run of run r22 (``signoff run signoff/pearlite_dtu.toml
+  --record`` in ``make signoff``) on A0's final database. That database comes from the flow of commit
+  ``7a18b75``: the synthesis, placement and clock tree of run r21's build, then r22's ECO with its route
+  of every net. The run is recorded in *Run r22: A0's ECO routed from every net's guide, with repair
+  rounds*, and its figures are in ``runs/signoff.csv``.
+- *r22 clock report* is ``scripts/clock_report.tcl`` on that database at SS and FF, in the project's
+  checks of the same run.
+- *r22 hand-off* is ``make handoff HANDOFF_LEVELS=A0`` on that database, which also measures the clocks
+  at all three corners. Its ``views.txt`` names the same database (the same SHA-256 as the sign-off
+  run read) and the verdict PASS.
+- *r22 port slack* is ``make port-slack`` on that database (``runs/r22/port_slack.txt``).
+- *r22 B0 script* is ``flow/scripts/b0.tcl`` on that database, up to the checkpoint before B0's routing
+  (``runs/r22/b0_script.txt``).
+- *r16 database* is the routed A0 database of run r16 (commit ``9819440``), from an earlier build with
+  another synthesis setting, placement and tree, recorded in *Runs r14 to r16: clean-clone rebuilds,
+  the decoder's carry-save form, the tree and the ECO stage*.
 
-A0 is not signed off: r19's sign-off run meets setup (+16.0 ps at SS) and hold (+4.8 ps at FF) in
-both modes at every corner, and every other check passes but ``rtl``, which pairs the registers of the
-completion tracker's arrays with no partner, since synthesis widens those arrays into memories and
-renames their flip-flops (listed as open with that cause; the same run proves the final netlist equal to
-the synthesized one). The outline, pins, clock tree, grid and
-routing of r19 are r16's, so the r16 figures below for these stand for r19's database too; the
-timing of r16 does not (r19's ECO swapped cells to SLVT and RVT). ``make handoff`` rebuilt A0's views from
-r19's final database (*r19 hand-off*; the clock table below is from it); tables marked r16 hand-off
-were not redone from those views. A B0 trial on r19's database (run r21, ``runs/r21_entry_names.rst``)
-routed and passed its disturbance report and project checks, but failed sign-off on the completion
-paths with a script fault since fixed, so no B0 figure below is from it: each B0 figure is marked "to
-be measured" and listed at the end. Run r21 also rebuilt A0 with another synthesis setting (new
-placement, no final database yet); every A0 figure here stays r16's or r19's until a final database of
-that build has its hand-off views.
+A0 passes sign-off on r22. The run ends ``SIGNOFF PASS pearlite_dtu: 28 passed``. Setup is met with a
+worst slack of +6.6 ps at SS (``cpl_ready``) and hold with +5.9 ps at FF, in both modes at every corner.
+The ``rtl`` check proves the final netlist's 15,424 registers, 791 outputs and 2,572 macro inputs equal
+to the RTL, with ``scan_en`` and ``test_mode`` at 0 (the scan outputs are not compared). All seven of the
+project's checks pass in the same run. Six checks of the command do not apply, each for the reason that
+it states:
+
+- ``lock``, because the build folder holds no locked limits to compare with (the repository's copies are
+  compared in CI);
+- ``frozen``, because A0's configuration freezes nothing;
+- ``antenna``, because the kit has no antenna rules;
+- ``rebuilt`` and ``levels``, because no rebuilt view is listed and no macro is a hardened block;
+- ``record``, because its 17 figures are written to ``runs/signoff.csv`` and not compared.
+
+The DRC deck ran on 98 of the die's 486 windows, and 80,098 markers in 15 rules that stock blocks also
+break were not judged. The stages up to the final report were kept from r21's build by their content
+stamps and were not rebuilt from an empty folder.
+
+Runs r16 and r19 ran sign-off on the earlier A0 build. r19 met setup and hold but failed the ``rtl``
+check, and run r21's B0 trial on r19's database failed sign-off on the completion paths. Every A0 figure
+below that r22 measured is r22's. The only figures left from the earlier build are the M8 straps, marked
+r16 database, which were not read from r22's database.
+
+B0 has not yet been routed or signed off on r22's database. Only B0's script ran on it (*r22 B0
+script*). The script held the 1,851 clock tree cells and 1,125 clock nets, placed the 130 completion pins
+on M4 from 196.140 um up the east edge, added 119 cells, resized 77 and swapped 189 to another
+threshold (322 cells new, resized or moved, and 1,758 beside them). After its repair the script's own
+estimate, before routing, is +11.2 ps of setup slack and +10.2 ps of hold slack. B0's routing, its
+sign-off run, its disturbance report and its views remain, so every B0 figure below is "to be
+measured", and they are listed at the end.
 
 
 Outline and pins
@@ -42,9 +65,9 @@ Outline and pins
 
 The outline is a rectangle with its origin at the lower left. Coordinates below are in um from that
 corner. Pins are on the die edge: 0.084 by 0.024 um on M4 on the west and east edges, and 0.024 by
-0.084 um on M5 on the north and south edges.
+0.084 um on M5 on the north and south edges (r22 hand-off, pin DEF).
 
-.. list-table:: Outline (r16 sign-off)
+.. list-table:: Outline and layers (r22 sign-off and project checks)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -61,10 +84,10 @@ corner. Pins are on the die edge: 0.084 by 0.024 um on M4 on the west and east e
      - 1,513
      - 1,513
    * - Layers used
-     - signals M2 to M7, supply M1, M2 and M5 to M9
-     - the same
+     - signals M2 to M7, supply M1 to M3 and M5 to M9
+     - to be measured
 
-.. list-table:: Pin map, A0 (r16 hand-off, pin table)
+.. list-table:: Pin map, A0 (r22 hand-off, pin table)
    :header-rows: 1
    :widths: 34 10 8 8 40
 
@@ -77,7 +100,7 @@ corner. Pins are on the die edge: 0.084 by 0.024 um on M4 on the west and east e
      - west
      - M4
      - 644
-     - y 2.700 to 260.652
+     - y 9.324 to 260.652
    * - ``rx_clk``
      - west
      - M4
@@ -87,7 +110,7 @@ corner. Pins are on the die edge: 0.084 by 0.024 um on M4 on the west and east e
      - east
      - M4
      - 671
-     - y 10.956 to 172.908, lower 75% of the edge
+     - y 11.052 to 172.620, lower 75% of the edge
    * - ``core_clk``
      - east
      - M4
@@ -97,16 +120,23 @@ corner. Pins are on the die edge: 0.084 by 0.024 um on M4 on the west and east e
      - south
      - M5
      - 130
-     - x 107.340 to 140.364
+     - x 107.436 to 138.828
    * - ``scan_en``, ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - north
      - M5
      - 66
-     - x 32.556 to 171.468
+     - x 26.988 to 171.372
+
+The r22 pin table was compared group by group with the r16 pin table that these notes gave before. Every
+group has the same ports, pin count, edge and layer, and both clock pins are still at y 130.716, the
+middle of their edges. The places along the edges moved with r21's new placement (the ``rx_t*`` pins,
+for example, now start at y 9.324, not 2.700), so the table gives r22's places.
 
 In B0 the completion stream (``cpl_data[127:0]``, ``cpl_valid``, ``cpl_ready``, 130 pins) moves from the
-south edge to the upper quarter of the east edge, y 196.1 to 261.4, which A0 leaves free. Every other pin
-stays where it is. The B0 places and layer of those 130 pins are to be measured.
+south edge to the upper quarter of the east edge, y 196.1 to 261.4, which A0 leaves free (r22 project
+checks: no pin in the upper quarter of the east edge). Every other pin stays where it is. B0's script
+placed the 130 pins on M4 from y 196.140 up the east edge (r22 B0 script), but B0 has not been routed or
+signed off, so the B0 places and layer of those pins are to be measured.
 
 Each pin's place is in the pin table and the pin DEF of each revision (see Views). Data outputs are
 undefined while their valid is low, and the constant outputs (``host_awid``, ``host_awsize``,
@@ -127,7 +157,7 @@ driven by the assumed BUFx4 driver. The mean is taken midway between early and l
 register, as the port budgets use it. The macros' 28 clock pins are listed apart. B0 must not change the
 tree, so its figures should equal A0's, but they are to be measured.
 
-.. list-table:: Clock arrivals, func mode, A0 (r19 hand-off)
+.. list-table:: Clock arrivals, func mode, A0 (r22 hand-off)
    :header-rows: 1
    :widths: 12 8 12 20 10 14 24
 
@@ -140,57 +170,63 @@ tree, so its figures should equal A0's, but they are to be measured.
      - Macro clock pins
    * - ``core_clk``
      - SS
-     - 13,194
-     - 264.7 to 324.5 ps
-     - 59.8 ps
-     - 269.4 ps
-     - 236.0 to 299.0 ps (20)
+     - 13,189
+     - 257.5 to 313.3 ps
+     - 55.8 ps
+     - 263.6 ps
+     - 238.1 to 297.6 ps (20)
    * - ``core_clk``
      - TT
-     - 13,194
-     - 192.3 to 248.9 ps
-     - 56.6 ps
-     - 200.7 ps
-     - 171.1 to 229.7 ps (20)
+     - 13,189
+     - 186.1 to 237.0 ps
+     - 50.9 ps
+     - 195.2 ps
+     - 174.0 to 228.7 ps (20)
    * - ``core_clk``
      - FF
-     - 13,194
-     - 154.3 to 209.4 ps
-     - 55.2 ps
-     - 164.1 ps
-     - 135.6 to 191.5 ps (20)
+     - 13,189
+     - 148.0 to 197.5 ps
+     - 49.5 ps
+     - 158.4 ps
+     - 138.3 to 190.5 ps (20)
    * - ``rx_clk``
      - SS
      - 2,211
-     - 194.1 to 219.8 ps
-     - 25.7 ps
-     - 187.8 ps
-     - 145.1 to 173.2 ps (8)
+     - 187.7 to 227.4 ps
+     - 39.6 ps
+     - 187.9 ps
+     - 146.3 to 163.6 ps (8)
    * - ``rx_clk``
      - TT
      - 2,211
-     - 142.3 to 161.8 ps
-     - 19.5 ps
-     - 139.6 ps
-     - 104.0 to 128.4 ps (8)
+     - 137.8 to 171.8 ps
+     - 34.0 ps
+     - 140.2 ps
+     - 104.3 to 121.1 ps (8)
    * - ``rx_clk``
      - FF
      - 2,211
-     - 114.9 to 134.0 ps
-     - 19.1 ps
-     - 114.5 ps
-     - 82.6 to 104.5 ps (8)
+     - 111.6 to 146.3 ps
+     - 34.6 ps
+     - 115.4 ps
+     - 82.3 to 98.4 ps (8)
 
-The SS figures agree with the r19 clock report (project checks), and the means with the r19 sign-off
-figures (``clock_arrival_*``); r16's figures for the same tree were within 3 ps of these. The macros are clocked a little ahead of the registers around them, on purpose
-(*Pearlite-DTU specification*, section Clock trees).
+The table is the r22 hand-off's ``clocks.csv``, whose shift-mode rows are the same. The SS and FF figures
+agree with the r22 clock report (project checks), and the means with the r22 sign-off figures
+(``clock_arrival_*``). The 13,189 and 2,211 registers are the 15,400 that the sign-off counts, and the
+insertion at SS stays under the 350 ps cap. The clock report also gives port register offsets
+(``core_clk`` 27.0 ps at SS and 20.1 ps at FF, ``rx_clk`` -17.5 and 21.1 ps). They are measured another
+way than the sign-off's figures below and differ from them. The limits apply to the sign-off's figures,
+and both sets are within them. The macros are clocked a little ahead of the registers around them, on
+purpose (*Pearlite-DTU specification*, section Clock trees).
 
 The timing models carry the insertion from the clock pin itself, with no driver and no derate and with
-the macros included, as their minimum and maximum clock tree paths (r16 hand-off): ``core_clk`` 184.7
-to 288.4 ps at SS, 139.6 to 232.2 ps at TT and 114.0 to 202.4 ps at FF, ``rx_clk`` 144.9 to 184.8 ps,
-112.6 to 144.8 ps and 94.3 to 125.7 ps.
+the macros included, as their minimum and maximum clock tree paths (r22 hand-off, func mode):
+``core_clk`` 187.5 to 270.9 ps at SS, 142.9 to 218.0 ps at TT and 117.1 to 188.3 ps at FF, ``rx_clk``
+140.4 to 193.3 ps, 108.6 to 158.7 ps and 90.9 to 139.9 ps. The shift-mode models are within 0.2 ps of
+these.
 
-.. list-table:: Port registers and clock pins (r16 sign-off)
+.. list-table:: Port registers and clock pins (r22 sign-off)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -198,17 +234,17 @@ to 288.4 ps at SS, 139.6 to 232.2 ps at TT and 114.0 to 202.4 ps at FF, ``rx_clk
      - SS
      - TT
      - FF
-   * - ``core_clk`` port registers, largest offset from the mean (limit 47.2 ps)
-     - 20.8 ps
-     - 20.3 ps
-     - 20.6 ps
-   * - ``rx_clk`` port registers, largest offset from the mean (limit 50.0 ps)
-     - 10.1 ps
-     - 8.6 ps
-     - 8.6 ps
+   * - ``core_clk`` port registers (962), largest offset from the mean (limit 47.2 ps)
+     - 25.3 ps
+     - 20.9 ps
+     - 18.8 ps
+   * - ``rx_clk`` port registers (631), largest offset from the mean (limit 50.0 ps)
+     - 15.8 ps
+     - 17.4 ps
+     - 19.2 ps
    * - Clock pin slew, worst register (limit 60 ps at TT)
      -
-     - 48.4 ps
+     - 42.1 ps
      -
 
 In ``shift`` mode the tester drives both clock pins at 10 ns. The trees and arrivals are the same.
@@ -239,10 +275,10 @@ reset length.
        The host's AXI slave and the completion consumer must be reset with it.
 
 The reset pins are timed only to the first flops of their synchronizers, with at most 900 ps from the
-pin (r16 sign-off recovery slack at SS: +824 ps). What each reset clears and keeps, and what the
-transport must send again, is in *Pearlite-DTU interface*, section Resets and the flush at the ports. In
-functional mode ``scan_en`` and ``test_mode`` must be held at 0. With ``test_mode`` at 1 the reset pins
-drive the resets directly.
+pin (r22 sign-off recovery slack at SS: +837.9 ps, from ``core_rst_n``). What each reset clears and
+keeps, and what the transport must send again, is in *Pearlite-DTU interface*, section Resets and the
+flush at the ports. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. With
+``test_mode`` at 1 the reset pins drive the resets directly.
 
 
 Port budgets
@@ -296,13 +332,14 @@ of hold uncertainty.
      - 377 ps
 
 In ``shift`` mode every port has 4,000 ps, 40% of the 10 ns period, in and out. On A0 the worst output
-path has +174.4 ps of setup slack at SS (``cpl_valid``) and the worst output hold path +33.3 ps at FF
-(``scan_out[29]``) (r16 sign-off).
+path in func mode has +202.3 ps of setup slack at SS (``cpl_valid``), and the worst output hold path
+has +28.3 ps at FF (``host_wdata[171]``). In shift mode the worst output setup slack is +5,665 ps at SS
+(``scan_out[5]``) (r22 sign-off).
 
-A0's database under both sets of budgets (r19 port slack, func mode, worst of each group; full table in
-``runs/r19/port_slack.txt``):
+A0's database under both sets of budgets (r22 port slack, func mode, worst of each group; the TT figures
+and the full table are in ``runs/r22/port_slack.txt``):
 
-.. list-table:: A0 port slack under A0's and B0's budgets (r19 port slack)
+.. list-table:: A0 port slack under A0's and B0's budgets (r22 port slack)
    :header-rows: 1
    :widths: 30 17 17 17 19
 
@@ -312,40 +349,41 @@ A0's database under both sets of budgets (r19 port slack, func mode, worst of ea
      - hold FF, A0
      - hold FF, B0
    * - ``rx_t*`` inputs
-     - +326.1 ps
-     - +226.1 ps
-     - +23.8 ps
-     - +23.8 ps
+     - +303.7 ps
+     - +203.7 ps
+     - +22.6 ps
+     - +22.6 ps
    * - ``rx_tready`` out
-     - +333.1 ps
-     - +233.1 ps
-     - +66.6 ps
-     - +66.6 ps
+     - +338.3 ps
+     - +238.3 ps
+     - +53.1 ps
+     - +53.1 ps
    * - host inputs
-     - +52.3 ps
-     - +52.3 ps
-     - +14.6 ps
-     - +14.6 ps
+     - +23.6 ps
+     - +23.6 ps
+     - +26.9 ps
+     - +26.9 ps
    * - host outputs
-     - +233.4 ps
-     - +120.4 ps
-     - +35.9 ps
-     - +35.9 ps
+     - +248.7 ps
+     - +135.7 ps
+     - +28.3 ps
+     - +28.3 ps
    * - ``cpl_ready`` in
-     - +30.0 ps
-     - +30.0 ps
-     - +15.1 ps
-     - +15.1 ps
+     - +6.6 ps
+     - +6.6 ps
+     - +26.2 ps
+     - +26.2 ps
    * - ``cpl_data``, ``cpl_valid`` out
-     - +144.0 ps
-     - +144.0 ps
-     - +55.0 ps
-     - +55.0 ps
+     - +202.3 ps
+     - +202.3 ps
+     - +58.3 ps
+     - +58.3 ps
 
-The least setup slack under either set is on ``cpl_ready`` (+30.0 ps at SS), the least hold slack on
-the host inputs (+14.6 ps at FF); B0's budgets take 100 ps from the ingress stream and 113 ps from the
-host write outputs. B0's own slack on B0's database is to be
-measured.
+The least setup slack under either set is on ``cpl_ready`` (+6.6 ps at SS, also the sign-off's worst
+setup path), the least hold slack on the ``rx_t*`` inputs (+22.6 ps at FF). B0's budgets take 100 ps
+from the ingress stream and 113 ps from the host write outputs, and those groups keep more than 135 ps
+at SS. B0's budgets leave ``cpl_ready`` as it is, but B0 moves its pin. B0's own slack on B0's database
+is to be measured.
 
 
 Power grid and IR drop
@@ -354,7 +392,7 @@ Power grid and IR drop
 M8 and M9 carry only the supply. Their straps are 2.0 um wide, one every 8 um for each rail, VDD and VSS
 alternating 4 um apart. The M9 straps are the block's supply pins in the abstract.
 
-.. list-table:: M8 and M9 straps (r16 database)
+.. list-table:: M8 and M9 straps (r16 database, M9 rows also r22 hand-off abstract)
    :header-rows: 1
    :widths: 10 14 10 33 33
 
@@ -406,9 +444,13 @@ it covers, along the width of the pad. ``signoff/pearlite_dtu_bumps.toml`` lists
      - x = 27.079 + 40k (4 columns), y = 30.725 + 40k (6 rows)
      - 384, on the two VSS straps under each pad
 
+The M9 rows agree with the supply pins of the r22 hand-off abstract (21 VDD and 22 VSS straps, 2.0 um
+wide, y 2.151 to 259.209). The M8 rows were not read from r22's database. r22's IR check read the same
+504 VDD and 384 VSS feed points.
+
 A chip that feeds the straps elsewhere, or more sparsely, must repeat the analysis.
 
-.. list-table:: Static IR drop at SS, 0.63 V, workload power (r16 sign-off)
+.. list-table:: Static IR drop at SS, 0.63 V, workload power (r22 sign-off)
    :header-rows: 1
    :widths: 14 18 18 50
 
@@ -417,7 +459,7 @@ A chip that feeds the straps elsewhere, or more sparsely, must repeat the analys
      - Limit
      - Worst place
    * - VDD
-     - 2.76%, 17.4 mV
+     - 2.78%, 17.5 mV
      - 3%, 18.9 mV
      - ``u_contexts.g_macro[0].u_ram`` at (107.152, 41.568)
    * - VSS
@@ -426,34 +468,35 @@ A chip that feeds the straps elsewhere, or more sparsely, must repeat the analys
      - ``u_contexts.g_macro[2].u_ram`` at (139.312, 40.8)
 
 The drop is measured from the feed points down to the cells. The chip's drop from the package to the
-feed points adds to it, so the chip's share of the total budget is what remains after these 17.4 mV.
-B0's drop is to be measured.
+feed points adds to it, so the chip's share of the total budget is what remains after these 17.5 mV.
+The analysis is static, with ideal supplies at the feed points. B0's drop is to be measured.
 
 
 Power
 =====
 
 Power is that of the testbench's sustained workload (``test=workload``, 5,075.5 ns, both clocks at their
-functional periods) on the final netlist, with extracted parasitics, in func mode at SS (r16 sign-off).
+functional periods) on the final netlist, with extracted parasitics, in func mode at SS (r22 sign-off).
 Each macro carries its Liberty power plus the figure that the requirements give for it (2.0 mW for a
 256x128 or 64x256 macro, 1.2 mW for a 128x64 and 0.5 mW for a 32x46), so the macro part is an estimate.
+The activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power of one block at the workload, SS (r16 sign-off)
+.. list-table:: Power of one block at the workload, SS (r22 sign-off)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - Power
    * - Total
-     - 135.7 mW (688.6 nJ over the run)
+     - 135.5 mW (687.5 nJ over the run)
    * - Internal, switching, leakage
-     - 99.2, 9.9 and 3.5 mW
+     - 99.1, 9.8 and 3.4 mW
    * - Macros (estimate)
      - 104.8 mW
    * - Clock network
-     - 10.2 mW
+     - 10.0 mW
    * - Registers
-     - 15.1 mW
+     - 15.0 mW
    * - Combinational logic
      - 5.6 mW
 
@@ -471,7 +514,7 @@ database and sign-off run exist, with ``HANDOFF_LEVELS="A0 B0"`` and the ``HANDO
 ``build/handoff/`` is committed. ``views.txt`` in each folder lists every file with its size and SHA-256,
 the database it came from and the sign-off verdict.
 
-.. list-table:: Views of A0 (r16 hand-off)
+.. list-table:: Views of A0 (r22 hand-off)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -480,60 +523,66 @@ the database it came from and the sign-off verdict.
      - Size, count
    * - ``pearlite_dtu.odb``, ``pearlite_dtu.gds``
      - the routed database and GDS that sign-off read
-     - 181 MB, 133 MB
+     - 180 MB, 132 MB
    * - ``pearlite_dtu.lef``
      - abstract: M9 supply pins, M1 to M9 blocked over the whole outline
      - 240 kB, 1,513 signal and 2 supply pins
    * - ``liberty/pearlite_dtu_MODE_CORNER.lib``
-     - timing models, func and shift mode at SS, TT and FF
-     - 1.25 MB each; func 669 setup, 666 hold and 792 clock-to-output arcs, shift 666, 666 and 792
+     - timing models, one for each mode (func, shift) and corner (SS, TT, FF), six files
+     - 1.25 to 1.26 MB each; func 669 setup, 666 hold and 792 clock-to-output arcs, shift 666, 666 and
+       792, and a minimum and maximum clock tree path on each clock pin
    * - ``pearlite_dtu.v``
      - netlist without fill, taps and decaps, without supplies
-     - 11.6 MB, 94,462 instances
+     - 11.4 MB, 93,182 instances
    * - ``pearlite_dtu.pg.v``
      - netlist with every cell and both supplies
-     - 23.4 MB, 231,917 instances
+     - 23.2 MB, 230,230 instances
    * - ``spef/pearlite_dtu_CORNER.spef``
-     - sign-off's parasitics at SS, TT and FF (one set of RC rules, so the three are equal)
-     - 165 MB each, 96,066 nets
+     - sign-off's parasitics, one file for each corner, SS, TT and FF (one set of RC rules, so the three
+       files are identical)
+     - 163 MB each, 94,489 nets
    * - ``sdc/source/``
      - the committed mode SDCs
      - 3 files
    * - ``sdc/pearlite_dtu_MODE_CORNER.sdc``
      - each mode's SDC as read at that corner, with every port budget tied to its reference register
-     - 650 to 657 kB each
+     - 643 to 656 kB each
    * - ``pearlite_dtu_pins.def``, ``pearlite_dtu_pins.csv``
      - pins only; the table gives port, edge, layer and centre
      - 229 kB, 1,556 pin shapes (43 of them M9 straps); 56 kB, 1,513 rows
    * - ``clocks.csv``
      - the clock arrivals of the Clocks section, each mode and corner
-     -
+     - 12 rows
    * - ``reports/signoff/``, ``reports/flow/``
-     - the sign-off run's report and timing, power, IR, DRC and crossing reports; the flow's routing
-       and ECO DRC reports (the latter with r16's 1,453 router violations)
-     - 837 MB for the whole folder
+     - the sign-off run's report and timing, power, IR, DRC, crossing, coverage and mutant reports; the
+       flow's routing and ECO DRC reports (both final reports empty, 0 router violations, with the main
+       route's reports after its 5th, 10th and 15th iterations)
+     - 4.0 MB for the whole folder
 
-The timing models are written with ``write_timing_model``, in one session for each mode and corner with
-only that corner's Liberty loaded (the flow's WC, TC and BC lists for SS, TT and FF, with the macros'
-typical views at each). Each reads the written SDC without ``set_driving_cell``, because the tool would
-otherwise count the driver into every arc. The clocks are propagated, so each clock pin carries the
-insertion delay as its minimum and maximum clock tree path. The models hold no on-chip-variation derate,
-since the tool leaves derates out: the chip applies its own. In the kit's clock gate the falling arc
-carries a condition that, once ``scan_en`` holds the gate open, disables the gate's other arc and leaves
-every register behind it without a clock. The hand-off reads copies of the kit's sequential Liberty
-without that condition, as sign-off does.
+The timing models are written with ``write_timing_model``, in a separate OpenROAD run for each mode and
+corner with only that corner's Liberty loaded (the flow's WC, TC and BC lists for SS, TT and FF, with
+the macros' typical views at each). Each reads the written SDC without ``set_driving_cell``, because the
+tool would otherwise count the driver into every arc, so no driving cell sits on the clock pins either.
+The clocks are propagated, so each clock pin carries the insertion delay as its minimum and maximum
+clock tree path. The models hold no on-chip-variation derate, since the tool leaves derates out: the
+chip applies its own. In the kit's clock gate the falling arc carries a condition that, once
+``scan_en`` holds the gate open, disables the gate's other arc and leaves every register behind it
+without a clock. The hand-off reads copies of the kit's sequential Liberty without that condition, as
+sign-off does.
 
 Each view is read back by the build: the abstract and every model (pins and arcs counted), the netlist
 linked with each SPEF (no loaded net without parasitics), the pin DEF against the table, the physical
-netlist linked with its supplies, and the GDS against the abstract's outline.
-``scripts/handoff_selftest.sh`` damages copies of built views (a pin moved in the table, a pin missing
-from the abstract, a model without clock-to-output arcs, a wrong outline) and expects each check to fail.
+netlist linked with its supplies, and the GDS against the abstract's outline. In the r22 hand-off every
+one of these read-backs passed. ``scripts/handoff_selftest.sh`` damages copies of built views (a pin
+moved in the table, a pin missing from the abstract, a model without clock-to-output arcs, a wrong
+outline) and expects each check to fail. ``make handoff`` does not run it, and r22 did not run it on its
+views.
 
 The abstract's M9 blockage covers the M9 supply pins too, as the tool writes it. A chip flow that lands
 its bumps or its own grid on those straps may have to cut the blockage at the pins.
 
 The committed SDCs take their port budgets from ``at_mean_arrival``, which the sign-off command supplies
-(``/opt/signoff/sdc.tcl``). The written SDCs need no such helper. Their reference register was chosen at
+(``/opt/signoff/sdc.tcl``). The written SDCs need no such procedure. Their reference register was chosen at
 the corner of the file.
 
 
@@ -549,8 +598,16 @@ Estimates
 To be measured for B0
 =====================
 
-- The places and layer of the 130 completion pins on the east edge.
-- Insertion, skew and mean arrival of both clocks at SS, TT and FF (expected equal to A0's).
-- Setup and hold slack under the B0 budgets, and the port register offsets.
+B0 has been scripted on r22's database up to the checkpoint before routing (r22 B0 script) and not
+further. Every item below needs B0's routed database and its sign-off run.
+
+- The places and layer of the 130 completion pins on the east edge (the script placed them on M4 from
+  y 196.140).
+- Insertion, skew and mean arrival of both clocks at SS, TT and FF (expected equal to A0's, since the
+  script held every clock tree cell and clock net).
+- Setup and hold slack under the B0 budgets, and the port register offsets (the script's estimate
+  before routing is +11.2 ps setup and +10.2 ps hold).
+- The disturbance report: the instances added or moved against the specification's 4% limit, and the
+  clock buffer and gate difference from A0, which must be empty.
 - Static IR drop on both rails and power at the workload.
-- The B0 views and the verdict of its sign-off run.
+- The B0 views and the verdict of its sign-off run, with its equivalence to the A0 RTL.

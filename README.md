@@ -153,6 +153,12 @@ this build exists):
   passes at every corner, +5.9 ps at FF).
 - `doc/integration.rst` gives r22's A0 figures where r22 measured them and keeps r16's and r19's
   elsewhere, each named; B0's figures are to be measured.
+- **Pin places follow the netlist**: `flow/scripts/io_constraints.tcl` fixes each pin group's edge,
+  segment and layer and the two clock pins' places, but the flow's pin placer chooses the places
+  inside each segment from the placement, so r21's synthesis moved 1,483 of the 1,513 pins along their
+  edges against r19's (hand-off pin tables compared; no pin changed edge or layer). A pin map handed to
+  the chip needs the places themselves fixed, for instance by placing each pin from a committed table
+  of r22's places; not done.
 - Release 1.0 is not made.
 
 `signoff` (version 1.6d on this machine) is the sign-off, and a tool this project needs; only its
