@@ -145,6 +145,24 @@ Then, on the same final A0 database and outside ``make signoff``: ``make port-sl
 unit-image`` (``doc/images/layout_units.png``) and ``make handoff HANDOFF_LEVELS=A0`` (views built and
 read back, sign-off verdict PASS in ``views.txt``).
 
+A trial of the repair round
+---------------------------
+
+The repair round's steps were run alone (a session outside the repository, 6 threads, beside CI) on
+r22's final A0 database with the fillers removed: the eight markers of r21's main-route report after
+its fifth iteration named or lay within 0.5 um of 157 nets (61 cells), all with guides, whose wires
+were destroyed; then the router with the other wires kept::
+
+    repair_test: 8 markers, 61 cells, 157 nets; 157 wires destroyed, 0 without guides
+    [INFO DRT-0199]   Number of violations = 1129.
+    [INFO DRT-0199]   Number of violations = 128.
+
+Its first two iterations took 25 and 31 minutes and went as r21's routing of the changed nets did
+(1,624, then 132): freed nets in a fully routed die meet the kept wires everywhere along their guides.
+The trial was stopped in its third iteration for lack of time, so whether a repair round converges is
+not known; where it does, it costs about as much as the route of every net did from its 17th
+iteration on.
+
 What this run closes and leaves
 -------------------------------
 
@@ -153,7 +171,8 @@ What this run closes and leaves
   r21's (clean clone of ``c6d2fcc`` and two fast-forwards), kept because their inputs' content is
   unchanged up to ``7a18b75``.
 - The ECO's routing is the route of every net from its guides; routing only the changed nets did not
-  converge on this placement (r21). The repair rounds have not yet routed anything.
+  converge on this placement (r21). The repair rounds have not routed an ECO; their one trial (above)
+  went 1,129 and 128 violations in two iterations and was stopped.
 - Setup at SS is met by the ECO's 246 SLVT swaps (+6.6 ps), not at the cause of the loss after
   routing; the tree stage's 7,742 hold buffers (r21's tree) were not cut.
 - B0 on this database: scripted to the checkpoint before routing; routing, sign-off, disturbance

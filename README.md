@@ -141,7 +141,9 @@ this build exists):
 - **ECO routing of only the changed nets** did not converge on r21's placement (50 violations held
   from the sixth iteration); the ECO routes every net from its guides instead (`ECO_ROUTE_ALL=0` keeps
   the changed-net mode). The repair rounds of `flow/scripts/eco_route.tcl` for a few violations left
-  after 30 iterations are written, their report reader tried, but they have not yet routed anything.
+  after 30 iterations are written; in their one trial, on r22's final database with 157 nets freed,
+  the router went 1,129 and 128 violations in two iterations (about half an hour each) and was stopped,
+  so they are not shown to converge.
 - **Hold buffers of the tree stage**: 7,742 on r21's tree (about 8% of the cells; r19 8,455), split
   by class in `runs/r17_r18_closure.rst`; not cut at the cause.
 - **The setup loss after routing** (clock skew between level-2 branches of the register tree,
