@@ -254,7 +254,53 @@ report_checks -path_delay max -from [get_ports cpl_ready] -format end
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 puts "b0: [swap_paths_to_slvt $block 20 4] cells swapped to SLVT"
 repair_timing -setup -setup_margin 20 -max_passes 50 -verbose
+# HOLD REPAIR OFF THE MOVED INPUT'S TRUNK
+# The hold repair buffers the first driver on a hold path where the setup slack of its loads seems
+# to allow it. On r23's and r24's B0 it put a BUFx2 (hold24656, hold24750) between the cpl_ready pin
+# and its port buffer, for the hold of u_tracker.cpl_valid (8.1 ps at FF against the 10 ps margin),
+# since the estimate gave every path from cpl_ready +69 ps of setup: 20.7 ps at SS on each of them,
+# among them the path to u_tracker.port_record[116] that failed setup at sign-off (-2.5 and -26.2 ps).
+# The nets from each moved input pin through its chain of buffers are therefore held while hold is
+# repaired, so that a hold buffer goes on the branch that leads to its own endpoint. (Trial r27 on
+# r26's A0 database: the buffer then sits between _092049_ and _128249_ on cpl_valid's branch, hold
+# +18.1 ps there, and the estimate to port_record[116] reads +90.9 ps instead of +69.1 ps. Holding
+# the nets of input paths under 40 ps of estimated setup slack instead held none of cpl_ready's.)
+set held_nets {}
+foreach port $moved_ports {
+  if {[$port getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  while {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set net NULL
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+      foreach iterm [[lindex $loads 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+puts "b0: [llength $held_nets] nets from the moved input pins through their buffers held during the hold repair:\
+  [lmap net $held_nets {$net getName}]"
+puts "b0: cpl_ready's shortest path before the hold repair"
+report_checks -path_delay min -from [get_ports cpl_ready] -format full_clock_expanded -digits 1
 repair_timing -hold -hold_margin 10 -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "b0: cpl_ready's paths after the hold repair"
+report_checks -path_delay min -from [get_ports cpl_ready] -format full_clock_expanded -digits 1
+report_checks -path_delay max -from [get_ports cpl_ready] -format full_clock_expanded -digits 1
 puts "b0: after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
