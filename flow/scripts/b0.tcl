@@ -205,6 +205,16 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(B0_START_SPEF)
 }
+# The port budgets count from the register clock pin nearest the mean arrival, which the SDC picks from
+# the timing as it stands when it is read. Read before the extraction, it picked
+# u_engines.engine[0].unit.fetched[160] (280.4 ps at SS) where sign-off picks u_writer.w_skid_data[27]
+# (287.8 ps), so every input path read 7.4 ps better than at sign-off (trial r27, r26's A0 database:
+# cpl_ready to port_record[116] +11.4 ps against +4.0 ps once the SDC is read again). Read again here,
+# it replaces each port delay with one from the extracted trees, and the SDC that this script writes
+# and the later stages read keeps that reference.
+source $::env(B0_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 puts "b0: A0 database under the B0 constraints"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
