@@ -19,11 +19,6 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 }
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-# Hold repair covers the shift mode's scan paths too.
-unset_case_analysis [get_ports scan_en]
 
 # PARASITICS
 # The kit has one set of extraction rules: the final stage's extraction serves every corner.
@@ -34,6 +29,16 @@ if {![file exists $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The SDC is read once the extraction is in: its port budgets count from the register clock pin
+# nearest the mean arrival, picked from the timing as it stands when the SDC is read. Read before the
+# SPEF, it picked u_engines.engine[0].unit.fetched[160] on r26's A0 database (280.4 ps at SS) where
+# sign-off picks u_writer.w_skid_data[27] (287.8 ps): 7.4 ps of setup on every input path that the
+# round did not see (trial r27).
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+# Hold repair covers the shift mode's scan paths too.
+unset_case_analysis [get_ports scan_en]
 puts "eco: before, corners $::env(CORNERS)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
