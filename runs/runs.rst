@@ -52,4 +52,7 @@ r22  7a18b75  sign-off   +6.6    0.000     +5.9      0         0        43,723  
 r23  0402549  sign-off   +6.6    0.000     +5.9      0         0        43,723    93,165    r23_r24_b0.rst
 r23  0402549  B0 s-off   -2.5    -0.004    +7.0      0         0        43,723    93,284    r23_r24_b0.rst
 r24  8d6d7c1  B0 s-off   -26.2   -0.628    +8.2      0         0        43,723    93,387    r23_r24_b0.rst
+r26  6ab2d3a  grt        -32.9   -11.42    +15.0     0         not run  43,723    not read  r26_clean_rebuild.rst
+r26  6ab2d3a  routed     -22.2   not read  -3.6      0         0        43,723    not read  r26_clean_rebuild.rst
+r26  6ab2d3a  sign-off   +6.6    0.000     +5.9      0         0        43,723    93,165    r26_clean_rebuild.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

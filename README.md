@@ -21,11 +21,17 @@ database ends `SIGNOFF PASS pearlite_dtu: 28 passed` (not applicable: lock, froz
 levels, record), and the project's seven checks pass on it (`runs/r22_eco_route.rst`; excerpts in
 `runs/r22/`; figures in `runs/signoff.csv` from that recorded run). Sign-off times SS (0.63 V, 100 C),
 TT and FF with extracted parasitics and 5% derates; run r23 repeated that verdict on the same database.
+Run r26, one `make signoff` of `6ab2d3a` in a clean clone with an empty build folder and no change
+during the run, rebuilt A0 from synthesis and signed it off again with r22's figures: `SIGNOFF PASS
+pearlite_dtu: 29 passed` (`lock` passes there too), seven project checks passing
+(`runs/r26_clean_rebuild.rst`, excerpts in `runs/r26/`).
 **B0 is not signed off**: built on r22's database, routed to 0 violations and signed off twice, it
 failed on `cpl_ready` setup at SS (-2.5 ps in r23, -26.2 ps in r24) and on slew (seven completion port
 buffers up to 0.452 ns in r23; two pins 0.2 ps over at FF in r24); its disturbance report and project
-checks passed both times (`runs/r23_r24_b0.rst`; see Status). Figures are r22's unless a row names another
-run; flow figures are the flow's own timing at that stage.
+checks passed both times (`runs/r23_r24_b0.rst`; see Status). Two causes of the `cpl_ready` loss were
+found since, on r26's database (trial r27), and fixed in the B0 script and the ECO, which are not yet
+routed or signed off. Figures are r22's unless a row names another run; flow figures are the flow's own
+timing at that stage.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -132,22 +138,24 @@ violations in the router's count after 28 iterations, 1 h 32 min, 39.4 GB); the 
 passes, the seven project checks pass, and A0's hand-off views were built and read back from that
 database (`make handoff`, outside the repository).
 
-Open (`signoff/pending` lists B0's two sign-off misses of run r24 with their cause; A0's last sign-off run passed):
-- **B0** (`runs/r23_r24_b0.rst`): r23 (script of `0402549`) and r24 (`8d6d7c1`: the moved nets
-  estimated with the platform's average, 10% slew and 20 ps setup margins) each routed B0 to 0
-  violations and failed sign-off on the `cpl_ready` input path to the tracker's port registers
-  (-2.5 ps, -26.2 ps at SS, where the script's estimate read +11.2 and +21.0 ps) and on slew; the
-  disturbance report (0.30%, 0.40%, no clock difference) and the seven project checks passed. Cause:
-  the script repairs on estimates of the moved nets, and the route of every net then moves this
-  path by 14 to 47 ps. B0 now ends with A0's ECO round on its own extraction (`eff396e`); its repair
-  on r24's database reached +11.9 ps in the flow's extraction with one cell added, but its route was
-  not run (the route of every net takes about 80 minutes; a changed-net route stopped on a pin
-  without access point, r25). B0's views, port slack and integration figures wait for a passing B0.
-- **The closing run**: r22 is one `make signoff` of `7a18b75` without change during the run, but its
-  build folder kept the stages up to the final report from run r21 (clean clone of `c6d2fcc`,
-  fast-forwarded twice), whose inputs' content is unchanged up to `7a18b75`; no run has gone from an
-  empty build folder to A0's sign-off in one `make signoff`. The run was stopped when B0's routing
-  began.
+Open (`signoff/pending` lists B0's two sign-off misses of run r24 with their cause; A0's last sign-off run, r26, passed):
+- **B0** (`runs/r23_r24_b0.rst`, `runs/r26_clean_rebuild.rst`): r23 (script of `0402549`) and r24
+  (`8d6d7c1`) each routed B0 to 0 violations and failed sign-off on the `cpl_ready` input path to the
+  tracker's port registers (-2.5 ps, -26.2 ps at SS, where the script's estimate read +11.2 and +21.0
+  ps) and on slew; the disturbance report (0.30%, 0.40%, no clock difference) and the seven project
+  checks passed. r26 rebuilt B0 with the scripts of `6ab2d3a` and routed it (r24's script lines
+  exactly; -20.4 ps in the ECO round's first timing) and was stopped before the ECO round's route.
+  On r26's databases (trial r27) the loss on that path was taken apart: a hold buffer for
+  `u_tracker.cpl_valid` between the pin and its port buffer (20.7 ps), the port budgets counted from
+  a reference register picked before the extraction (7.4 ps), and the moved trunk from the east-edge
+  pin to the tracker, 98 ps slower when routed than in the script's estimate. The first two are fixed
+  (`8393296`, `6ff9ffb`, `0846e84`; the last also changes A0's ECO), at the estimate only; the trunk
+  is not. B0's views, port slack and integration figures wait for a passing B0.
+- **The closing run**: A0's part is closed by r26, one `make signoff` of `6ab2d3a` from an empty build
+  folder in a clean clone, without change during the run (`SIGNOFF PASS pearlite_dtu: 29 passed`); its
+  B0 part was stopped before B0's ECO round was routed. A `make signoff` of `0846e84` in another clean
+  clone (run r28) was started and stopped during A0's first stages; the whole run takes about seven
+  and a half hours (A0 to its sign-off about 4.7 h, B0 with its ECO round about 3 h).
 - **ECO routing of only the changed nets** did not converge on r21's placement (50 violations held
   from the sixth iteration); the ECO routes every net from its guides instead (`ECO_ROUTE_ALL=0` keeps
   the changed-net mode). The repair rounds of `flow/scripts/eco_route.tcl` for a few violations left
@@ -165,9 +173,8 @@ Open (`signoff/pending` lists B0's two sign-off misses of run r24 with their cau
   passes at every corner, +5.9 ps at FF).
 - `doc/integration.rst` gives r22's A0 figures where r22 measured them and keeps r16's and r19's
   elsewhere, each named; B0's figures are to be measured.
-- Release 1.0 is not made: it needs B0 to pass and a `make signoff` from a clean clone of the
-  release commit, about seven and a half hours of runs (A0 to its sign-off about 4.7 h, B0 with its
-  ECO round about 3 h), longer than one working period of this machine allows.
+- Release 1.0 is not made: it needs B0 to pass, or its miss listed after three well-founded attempts,
+  and a `make signoff` from a clean clone of the release commit.
 
 `signoff` (version 1.6d on this machine) is the sign-off, and a tool this project needs; only its
 `SIGNOFF PASS` counts as signed off, and this repository writes no check that it makes. The project's
