@@ -123,3 +123,11 @@ fixed: the three fixes above take about 28 ps of it, and the estimate of ``port_
 them (+82.3 ps) less 98 ps leaves about -16 ps before any ECO round. Next: read the trunk nets' routed
 layers and lengths against their guides and estimate, and give the trunk what its delay needs
 (buffers spaced by the routed RC, a higher layer, or the estimate scaled to the extraction).
+
+Run r28
+-------
+
+``make signoff FLOW_THREADS=14 SIGNOFF_ARGS=--record`` of ``0846e84`` (the three fixes above) was
+started in another clean clone with an empty build folder at 15:44 UTC, beside r26's B0 route, and
+stopped during A0's placement; no figure of it is recorded. The trunk's loss is not fixed in that
+commit.
