@@ -129,5 +129,5 @@ Run r28
 
 ``make signoff FLOW_THREADS=14 SIGNOFF_ARGS=--record`` of ``0846e84`` (the three fixes above) was
 started in another clean clone with an empty build folder at 15:44 UTC, beside r26's B0 route, and
-stopped during A0's placement; no figure of it is recorded. The trunk's loss is not fixed in that
+stopped before A0's detailed routing; no figure of it is recorded. The trunk's loss is not fixed in that
 commit.

@@ -154,7 +154,7 @@ Open (`signoff/pending` lists B0's two sign-off misses of run r24 with their cau
 - **The closing run**: A0's part is closed by r26, one `make signoff` of `6ab2d3a` from an empty build
   folder in a clean clone, without change during the run (`SIGNOFF PASS pearlite_dtu: 29 passed`); its
   B0 part was stopped before B0's ECO round was routed. A `make signoff` of `0846e84` in another clean
-  clone (run r28) was started and stopped during A0's first stages; the whole run takes about seven
+  clone (run r28) was started and stopped before A0's detailed routing; the whole run takes about seven
   and a half hours (A0 to its sign-off about 4.7 h, B0 with its ECO round about 3 h).
 - **ECO routing of only the changed nets** did not converge on r21's placement (50 violations held
   from the sixth iteration); the ECO routes every net from its guides instead (`ECO_ROUTE_ALL=0` keeps
