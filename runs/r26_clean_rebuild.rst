@@ -119,11 +119,10 @@ A0's four cells after it    266.7     261.4
 moved trunk, from the port buffer beside the east-edge pin through ``repair_design``'s two BUFx10
 cells to the tracker about 190 um away, takes 98 ps more when routed than in the estimate. That is the
 larger loss, beside the 20.7 ps hold buffer and the 7.4 ps of the reference register, and it is not
-fixed. A first look at the three trunk nets in the routed database (odb's ``dbWire length``, whose
-unit was not checked): ``net899`` (port buffer to ``wire24745``, pins 62 um apart) 97,
-``net24744`` (to ``wire24744``, 72 um apart) 231, ``net24743`` (to ``_092049_`` and two more loads
-in the tracker, about 70 um away) 386, with guides on M1 to M5. If the unit is the micron, the two
-inner nets run three to five times their span. The three fixes above take about 28 ps of it, and the estimate of ``port_record[116]`` after
+fixed. Its cause is not yet found: in B0's final DEF, ``net24743`` (``wire24744`` to ``_092049_``
+and two more loads about 60 um away) runs directly, about 27 um on M5 and 14 um on M4 with short M2
+and M3 pieces at the pins, so it is no detour. (odb's ``dbWire length`` figures, 97, 231 and 386 for
+the three nets, are not microns and were not used.) The three fixes above take about 28 ps of it, and the estimate of ``port_record[116]`` after
 them (+82.3 ps) less 98 ps leaves about -16 ps before any ECO round. Next: read the trunk nets' routed
 layers and lengths against their guides and estimate, and give the trunk what its delay needs
 (buffers spaced by the routed RC, a higher layer, or the estimate scaled to the extraction).
