@@ -122,7 +122,10 @@ larger loss, beside the 20.7 ps hold buffer and the 7.4 ps of the reference regi
 fixed. Its cause is not yet found: in B0's final DEF, ``net24743`` (``wire24744`` to ``_092049_``
 and two more loads about 60 um away) runs directly, about 27 um on M5 and 14 um on M4 with short M2
 and M3 pieces at the pins, so it is no detour. (odb's ``dbWire length`` figures, 97, 231 and 386 for
-the three nets, are not microns and were not used.) The three fixes above take about 28 ps of it, and the estimate of ``port_record[116]`` after
+the three nets, are not microns and were not used.) Split by input pin at SS, the routed trunk's wires take 17.9, 14.1
+and 15.5 ps (``net899``, ``net24744``, ``net24743``; slew 72 to 87 ps over the first) and its cells
+33.1, 34.0, 29.3 and 25.2 ps, where the estimate gave each stage, cell and wire together, 16 to 19
+ps: both the wires' RC and the cells' loads are underestimated on these nets. The three fixes above take about 28 ps of it, and the estimate of ``port_record[116]`` after
 them (+82.3 ps) less 98 ps leaves about -16 ps before any ECO round. Next: read the trunk nets' routed
 layers and lengths against their guides and estimate, and give the trunk what its delay needs
 (buffers spaced by the routed RC, a higher layer, or the estimate scaled to the extraction).
