@@ -141,7 +141,7 @@ violations in the router's count after 28 iterations, 1 h 32 min, 39.4 GB); the 
 passes, the seven project checks pass, and A0's hand-off views were built and read back from that
 database (`make handoff`, outside the repository).
 
-Open (`signoff/pending` lists B0's two sign-off misses of run r24 with their cause; A0's last sign-off run, r26, passed):
+Open (`signoff/pending` is empty from the release candidate of 2026-12-25 on: its last row, A0's hold miss of r30, is expected to close by the closing ECO round, and sign-off fails a check that passes while its pending row stands; A0's last passing sign-off run is r26):
 - **B0** (`runs/r23_r24_b0.rst`, `runs/r26_clean_rebuild.rst`): r23 (script of `0402549`) and r24
   (`8d6d7c1`) each routed B0 to 0 violations and failed sign-off on the `cpl_ready` input path to the
   tracker's port registers (-2.5 ps, -26.2 ps at SS, where the script's estimate read +11.2 and +21.0
