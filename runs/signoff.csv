@@ -8,11 +8,11 @@ pearlite_dtu,core_area_um2,43722.5
 pearlite_dtu,die_area_um2,45533.4
 pearlite_dtu,excepted_endpoints,348
 pearlite_dtu,exceptions,11
-pearlite_dtu,hold_slack_ns,0.005903
+pearlite_dtu,hold_slack_ns,0.008199
 pearlite_dtu,max_delays_ns,0.9
 pearlite_dtu,period_ns,0.943
-pearlite_dtu,power_mw,135.457
-pearlite_dtu,setup_slack_ns,0.006572
+pearlite_dtu,power_mw,135.43
+pearlite_dtu,setup_slack_ns,0.01037
 pearlite_dtu,synth_cells,78939
 pearlite_dtu,timed_endpoints,66461
-pearlite_dtu,wire_length_um,810712
+pearlite_dtu,wire_length_um,810667

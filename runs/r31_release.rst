@@ -1,0 +1,51 @@
+Run r31: ``make signoff`` of ``6637719``, release 1.0's run
+============================================================
+
+``make signoff FLOW_THREADS=14 SIGNOFF_ARGS=--record`` of ``6637719`` in a clean clone with an empty
+build folder, started at 23:09 UTC on 2026-12-25, with no change to the clone during the run.
+``6637719`` is ``c70a812`` (the scripts of run r30 with the closing ECO round of ``52dcf73`` and B0's
+second SLVT swap pass of ``310da64``) with ``signoff/pending`` emptied.
+
+A0 up to the ECO
+----------------
+
+Synthesis to the tree repeated runs r26 and r30 byte for byte (``1_2_yosys.v``, ``3_place.odb`` and
+``4_cts.odb`` have r30's checksums), and the global-route log equals r30's but for its timings (-32.9
+ps after its repair, 0 overflow); global routing was done at 23:44, 35 minutes after the start.
+Detailed routing went 29,823, ... 0 violations and was done at 00:54.
+
+A0's ECO
+--------
+
+The first round (``6_eco``) equals r30's line for line: r26's 246 SLVT and 2,711 RVT swaps and 6
+added cells, +16.3 ps setup and +8.7 ps hold at its estimate. Its route of every net from the guides
+went 29,841, 4,352, ... 2, 1, 0 violations (done at 02:22, 81 minutes).
+
+The closing round (``6_eco2``, from ``52dcf73``) read the final extraction: setup +7.0 ps, hold
+-0.0 ps, as r30's sign-off found. It made what the trial on r30's database made: 58 cells to SLVT (4
+endpoints under 15 ps of setup), then 88 to RVT for hold (2 endpoints under 8 ps, 21 under 25 ps), none
+undone for setup, ending at +10.7 ps setup and +8.2 ps hold at its estimate with no slew or
+capacitance miss; no net was routed. The final report and the GDS followed at 02:28.
+
+A0's sign-off
+-------------
+
+``runs/r31/a0_signoff.txt``: ``SIGNOFF PASS pearlite_dtu: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record`` (``lock`` passes, ``goals`` and ``faults`` pass). Setup +10.4 ps at
+SS in ``func`` (``cpl_ready`` to ``u_tracker.port_record[116]``), +126.0 ps at TT, +183.3 ps at FF;
+``shift`` +525.4 ps at SS. Hold +29.9 ps at SS, +18.7 ps at TT, +8.2 ps at FF
+(``u_engines.engine[0].unit.fetched[19]`` to ``u_engines.engine[0].unit.level[0].unit.base[19]``),
+both modes; the SRAM pin that failed in r30 is no longer the worst. Worst slew 0.3187 ns at FF (limit
+0.32), worst load 14.2 fF of 23.0; port skew 26.2 ps of 47.2 on ``core_clk`` and 15.8 ps of 50 on
+``rx_clk`` at SS; IR drop 2.78% on VDD and 2.77% on VSS; routing 0 violations and 0 opens of 94,800
+nets; ``drc`` passes; mutants 30 of 30 and 19 of 20 in control logic; coverage 99.82% of lines and
+98.81% of branches; gate-level simulation of the 12 tests on the synthesized and final netlists from
+four starts each; power 135.4 mW at SS on the workload. The run's figures went to ``runs/signoff.csv``
+(``--record``). The sign-off ended at 02:42, 3 h 33 min after the start.
+
+A0's seven project checks pass (``runs/r31/project_checks_a0.txt``): scan shift, four-state,
+utilization (51.1% of the fixed core at the floorplan; die 45,533 um2 of at most 45,600), final
+targets (SLVT 304 of 93,164 cells, 0.3%; longest chain 544 flops), the router's count (0 in
+``5_route_drc.rpt`` and in ``6_eco_drc.rpt``; the closing round routed nothing), and the clocks at
+both corners (``core_clk`` registers 261.1 to 314.7 ps at SS, skew 53.6 ps, port-register offset
+28.0 ps of 47.2; ``rx_clk`` 187.3 to 227.2 ps).

@@ -16,7 +16,10 @@ r06 `doc/images/placed.png`.*
 
 ## Targets
 
-**A0 is signed off**: the machine's `signoff run signoff/pearlite_dtu.toml` on run r22's final A0
+**A0 is signed off by the release run**: run r31, one `make signoff` of `6637719` in a clean clone with an
+empty build folder and no change during the run, ends A0's part with `SIGNOFF PASS pearlite_dtu: 29 passed`
+(setup +10.4 ps at SS, hold +8.2 ps at FF) and the seven project checks passing (`runs/r31_release.rst`,
+excerpts in `runs/r31/`, figures in `runs/signoff.csv`); its B0 part is described under Status. Before it, the machine's `signoff run signoff/pearlite_dtu.toml` on run r22's final A0
 database ends `SIGNOFF PASS pearlite_dtu: 28 passed` (not applicable: lock, frozen, antenna, rebuilt,
 levels, record), and the project's seven checks pass on it (`runs/r22_eco_route.rst`; excerpts in
 `runs/r22/`; figures in `runs/signoff.csv` from that recorded run). Sign-off times SS (0.63 V, 100 C),
