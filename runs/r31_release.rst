@@ -49,3 +49,37 @@ targets (SLVT 304 of 93,164 cells, 0.3%; longest chain 544 flops), the router's 
 ``5_route_drc.rpt`` and in ``6_eco_drc.rpt``; the closing round routed nothing), and the clocks at
 both corners (``core_clk`` registers 261.1 to 314.7 ps at SS, skew 53.6 ps, port-register offset
 28.0 ps of 47.2; ``rx_clk`` 187.3 to 227.2 ps).
+
+B0 from r31's A0
+----------------
+
+B0's script (``flow/scripts/b0.tcl`` of ``6637719``) ran on r31's final A0 database as the trial of
+``310da64`` on r30's had: -333.8 ps after the pin move, the repairs, 94 more SLVT swaps after the
+repeated repairs, and an end at +12.7 ps setup and +10.1 ps hold at its estimate (227 cells added, 95
+resized, 471 swapped to another threshold; 3,783 wires destroyed), from 02:47 to 02:56. The route of
+every net from the guides went 30,309, ... 0 violations in 16 iterations (72 minutes). B0's ECO round
+read +8.1 ps setup and +6.8 ps hold from the final extraction (4.6 ps under the script's estimate) and
+closed by threshold swaps alone (16 cells to SLVT, 74 to RVT; +15.7 / +8.6 ps at its timing); no net
+was routed, so no closing round followed.
+
+B0's sign-off (``runs/r31/b0_signoff.txt``): ``SIGNOFF PASS pearlite_dtu_b0: 30 passed; not
+applicable: antenna, rebuilt, levels, record``, with ``frozen``, ``equiv`` (against A0's synthesized
+netlist) and ``rtl`` (against A0's RTL) passing. Setup +15.5 ps at SS (``cpl_ready`` to
+``u_tracker.port_record[43]``), +116.9 ps at TT, +168.6 ps at FF; hold +29.3 ps at SS, +17.6 ps at
+TT, +8.6 ps at FF. Worst slew 0.294 ns at SS (0.2814 ns at FF), worst load 14.2 fF; port skew 26.3
+ps of 47.2 on ``core_clk`` and 15.9 ps of 50 on ``rx_clk`` at SS; IR drop 2.78% on VDD and 2.77% on
+VSS; routing 0 violations and 0 opens of 95,027 nets; power 135.5 mW at SS on the workload. It ended
+at 04:27.
+
+B0's seven project checks pass (SLVT 832 of 93,391 cells, 0.9%; the router's count 0 in
+``5_route_drc.rpt``, ``6_b0_drc.rpt`` and ``6_eco_drc.rpt``; ``core_clk`` registers 264.8 to 317.4 ps
+at SS, port-register offset 28.1 ps), and the disturbance report passes: 227 instances added, 0
+removed, 656 resized, 194 moved, 0.42% of A0's instances added or moved (at most 4%), 0 clock tree
+differences (``runs/r31/b0_checks_disturbance.txt``).
+
+The run ended at 04:34 UTC on 2026-12-26 with every step's status 0, 5 h 24 min after its start.
+Both sign-offs' figures are in ``runs/signoff.csv`` from this run. ``6637719`` is release 1.0.
+
+Not done in this run: the hand-off views (``make handoff``), the port slack reports
+(``make port-slack``, ``make port-slack-b0``) and the integration notes' figures from this run's
+databases; they are built from the same clone after the run.

@@ -60,4 +60,5 @@ r30  13072db  sign-off   +7.0    0.000     -0.0      0         0        43,723  
 r30  13072db  B0 s-off   +17.8   0.000     +8.6      0         0        43,723    not read  r30_release_attempt.rst
 r31  6637719  grt        -32.9   -11.42    +15.0     0         not run  43,723    not read  r31_release.rst
 r31  6637719  sign-off   +10.4   0.000     +8.2      0         0        43,723    93,164    r31_release.rst
+r31  6637719  B0 s-off   +15.5   0.000     +8.6      0         0        43,723    93,391    r31_release.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================

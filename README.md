@@ -16,53 +16,49 @@ r06 `doc/images/placed.png`.*
 
 ## Targets
 
-**A0 is signed off by the release run**: run r31, one `make signoff` of `6637719` in a clean clone with an
-empty build folder and no change during the run, ends A0's part with `SIGNOFF PASS pearlite_dtu: 29 passed`
-(setup +10.4 ps at SS, hold +8.2 ps at FF) and the seven project checks passing (`runs/r31_release.rst`,
-excerpts in `runs/r31/`, figures in `runs/signoff.csv`); its B0 part is described under Status. Before it, the machine's `signoff run signoff/pearlite_dtu.toml` on run r22's final A0
-database ends `SIGNOFF PASS pearlite_dtu: 28 passed` (not applicable: lock, frozen, antenna, rebuilt,
-levels, record), and the project's seven checks pass on it (`runs/r22_eco_route.rst`; excerpts in
-`runs/r22/`; figures in `runs/signoff.csv` from that recorded run). Sign-off times SS (0.63 V, 100 C),
-TT and FF with extracted parasitics and 5% derates; run r23 repeated that verdict on the same database.
-Run r26, one `make signoff` of `6ab2d3a` in a clean clone with an empty build folder and no change
-during the run, rebuilt A0 from synthesis and signed it off again with r22's figures: `SIGNOFF PASS
-pearlite_dtu: 29 passed` (`lock` passes there too), seven project checks passing
-(`runs/r26_clean_rebuild.rst`, excerpts in `runs/r26/`).
-**B0 is not signed off**: built on r22's database, routed to 0 violations and signed off twice, it
-failed on `cpl_ready` setup at SS (-2.5 ps in r23, -26.2 ps in r24) and on slew (seven completion port
-buffers up to 0.452 ns in r23; two pins 0.2 ps over at FF in r24); its disturbance report and project
-checks passed both times (`runs/r23_r24_b0.rst`; see Status). Three causes of the `cpl_ready` loss
-were found since, on r26's databases (trials r27 and r29), and fixed in the B0 script and the ECO,
-which are not yet routed or signed off with those fixes. Run r30 then routed B0 with them on its own A0
-and met every sign-off figure (setup +17.8 ps, hold +8.6 ps, slew 0.283 ns); its verdict failed only on
-two pending rows under which nothing failed any more, and its A0 had failed hold by 0.019 ps; B0's
-project checks (7/7) and disturbance report (0.42%, no clock difference) pass (`runs/r30_release_attempt.rst`). Figures are r22's unless a row names another run; flow figures are the flow's own
-timing at that stage.
+**Release 1.0 is commit `6637719`, and both revisions are signed off by its run**: run r31, one `make
+signoff FLOW_THREADS=14 SIGNOFF_ARGS=--record` of `6637719` in a clean clone with an empty build folder
+and no change during the run (23:09 UTC on 2026-12-25 to 04:34 on 2026-12-26), built A0 from synthesis,
+then B0 from A0's routed database, and ended with every step passing (`runs/r31_release.rst`, excerpts
+in `runs/r31/`, figures in `runs/signoff.csv` from that run):
+
+- A0: `SIGNOFF PASS pearlite_dtu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`;
+  setup +10.4 ps at SS, hold +8.2 ps at FF; the seven project checks pass.
+- B0: `SIGNOFF PASS pearlite_dtu_b0: 30 passed; not applicable: antenna, rebuilt, levels, record`
+  (`frozen`, `equiv` and `rtl` against A0 pass); setup +15.5 ps at SS, hold +8.6 ps at FF; the seven
+  project checks pass; the disturbance report passes (0.42% of A0's instances added or moved, no clock
+  tree difference).
+
+Sign-off times SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% derates. Earlier passes
+of A0 alone (r22, r23 on r22's database, r26 from a clean clone of `6ab2d3a`) and B0's failed
+sign-offs (r23, r24) are recorded in `runs/`. Each row below names the run that gave its figure; flow
+figures are the flow's own timing at that stage. The hand-off views, the port slack reports and the
+integration notes' figures of r31's databases are not yet built (see Status).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup, sign-off | no negative slack, both modes, SS and FF | +6.6 ps at SS in func (`cpl_ready` to `u_tracker.port_record[116]`), +121.9 ps at TT, +183.0 ps at FF; shift +525.4 ps at SS | r22 sign-off, `7a18b75` |
-| hold, sign-off | no negative slack, both modes and corners | +30.3 ps at SS, +15.3 ps at TT, +5.9 ps at FF (`u_engines.engine[0].unit.fetched[37]` to `u_decoder.snap_wdata[380]/SI`), both modes | r22 sign-off, `7a18b75` |
-| RTL match of the final netlist | sign-off `rtl` | passes: 15,424 registers, 791 outputs and 2,572 macro inputs proved equal to the RTL | r22 sign-off, `7a18b75` |
-| equivalence to synthesis | sign-off `equiv` | passes: 15,400 registers, 791 outputs and 2,572 macro inputs equal to the synthesized netlist | r22 sign-off, `7a18b75` |
-| `core_clk` setup, flow | 0.943 ns, 28 ps uncertainty | -32.9 ps at global routing after repair (20 ps margin); -22.2 ps extracted before the ECO; +16.3 ps in the ECO's estimate after 246 SLVT swaps | r21 (same build), r22 ECO |
-| router's count | 0 after detailed routing and after every ECO round | 0 after detailed routing (29,823 in the first iteration); 0 after the ECO's route of every net (29,863 in the first iteration, 0 in the 28th) | r21, r22; project check `router` |
-| insertion delay | at most 350 ps at SS | 313.3 ps on `core_clk` registers at SS (257.5 to 313.3 ps, skew 55.8 ps), 227.4 ps on `rx_clk` | r22, `scripts/clock_report.tcl` |
-| port registers | within 5% of the period of the mean arrival | met at SS, TT and FF: port skew 25.3 ps of 47.2 on `core_clk`, 15.8 ps of 50 on `rx_clk` at SS; clock slew 42.1 ps of 60 | r22 sign-off |
+| setup, sign-off | no negative slack, both modes, SS and FF | +10.4 ps at SS in func (`cpl_ready` to `u_tracker.port_record[116]`), +126.0 ps at TT, +183.3 ps at FF; shift +525.4 ps at SS | r31 sign-off, `6637719` |
+| hold, sign-off | no negative slack, both modes and corners | +29.9 ps at SS, +18.7 ps at TT, +8.2 ps at FF (`u_engines.engine[0].unit.fetched[19]` to `u_engines.engine[0].unit.level[0].unit.base[19]`), both modes | r31 sign-off, `6637719` |
+| RTL match of the final netlist | sign-off `rtl` | passes: 15,424 registers, 791 outputs and 2,572 macro inputs proved equal to the RTL | r31 sign-off, `6637719` |
+| equivalence to synthesis | sign-off `equiv` | passes: 15,400 registers, 791 outputs and 2,572 macro inputs equal to the synthesized netlist | r31 sign-off, `6637719` |
+| `core_clk` setup, flow | 0.943 ns, 28 ps uncertainty | -32.9 ps at global routing after repair (20 ps margin); +16.3 ps in the first ECO round's estimate after 246 SLVT swaps; +7.0 ps extracted after its route, +10.7 ps after the closing round's 58 SLVT swaps | r31 |
+| router's count | 0 after detailed routing and after every ECO round | 0 after detailed routing (29,823 in the first iteration); 0 after the first ECO round's route of every net (29,841 in the first iteration); the closing round routed nothing | r31; project check `router` |
+| insertion delay | at most 350 ps at SS | 314.7 ps on `core_clk` registers at SS (261.1 to 314.7 ps, skew 53.6 ps), 227.2 ps on `rx_clk` | r31, project check `clocks_slow` (`scripts/clock_report.tcl`) |
+| port registers | within 5% of the period of the mean arrival | met at SS, TT and FF: port skew 26.2 ps of 47.2 on `core_clk`, 15.8 ps of 50 on `rx_clk` at SS; clock slew 37.8 ps of 60 | r31 sign-off |
 | A0 port paths under B0's budgets | B0: `rx_t*` 500 ps in and out, `host_*` outputs 490 ps | met at SS, TT and FF under both: under B0's, `rx_t*` inputs +203.7 ps, outputs +238.3 ps, host outputs +135.7 ps of setup at SS; least setup +6.6 ps (`cpl_ready`, either set), least hold +22.6 ps (`rx_t*` inputs, FF) | r22, `make port-slack`, `runs/r22/port_slack.txt` |
-| B0 sign-off | `SIGNOFF PASS pearlite_dtu_b0` | r30 (`13072db`, on r30's A0): setup +17.8 ps at SS, hold +8.6 ps at FF, worst slew 0.283 ns, 28 checks passing; verdict FAIL only on the stale pending rows for B0's earlier misses (now removed), and its A0 failed, so not signed off. Earlier, r24 failed: setup -26.2 ps at SS (`cpl_ready` to `u_tracker.port_record[116]`, 59 endpoints), two slews 0.3202 ns at FF; 27 checks pass, among them `frozen`, `equiv`, `rtl`, `routing`, `lvs`, `ir` (2.78%); r23 (script of `0402549`): -2.5 ps and seven slews up to 0.452 ns | r24 B0 sign-off, `8d6d7c1` |
-| B0 disturbance | at most 4% of A0's instances added or moved; no clock tree difference | 0.40% (222 added, 476 resized, 181 moved), 0 clock differences, `DISTURBANCE PASS` | r24, `make b0-disturbance` |
-| outline | fixed 174.158 x 261.449 um, at most 45,600 um2, 52% utilization | 45,533 um2, 1.501 to 1; 51.1% of the fixed core at the floorplan | r22 project checks |
-| SLVT share | at most 28% of cells | 0.3% (246 of 93,165 cells; the ECO's threshold swaps) | r22 project checks |
-| static IR drop | at most 3% per rail, 40 um bumps | 2.78% on VDD and 2.77% on VSS; macro power is Liberty's plus the given figures (estimate) | r22 sign-off |
-| slew, capacitance, fanout | Liberty limits, slew 0.32 ns | met at every corner: worst slew 0.301 ns (FF), worst load 14.6 fF of 23.0; fanout is not limited by Liberty or the SDC | r22 sign-off |
-| routing, DRC, LVS | signals M2 to M7 | sign-off `routing` 0 violations, 0 opens of 94,801 nets; `drc` 0 judged violations on 98 of 486 windows (80,098 markers of 15 rules that stock blocks break, not judged); LVS by tracing passes | r22 sign-off |
-| `bench_ingress_beats_per_kcycle`, `bench_write_beats_per_kcycle` | at least 1,000 each | 1,000 and 1,000 | r22 sign-off |
-| cells | planned 51,000 | 78,939 synthesized (`FF_ENGINES = 1`); 93,165 placed at the end | r22 sign-off, project checks |
-| power at the workload | (reported) | 135.5 mW at SS on the workload (leakage 3.4 mW, macros 104.8 mW) | r22 sign-off |
-| scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r22 project checks |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | r22 sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 95% (19 of 20) in control logic; the survivor is the decoder's `DT_CAPTURE` mutant, equivalent at the ports (the specification says why; a bench assertion shows the condition) | r22 sign-off |
+| B0 sign-off | `SIGNOFF PASS pearlite_dtu_b0` | passes: setup +15.5 ps at SS (`cpl_ready` to `u_tracker.port_record[43]`), +116.9 ps at TT, +168.6 ps at FF; hold +29.3 / +17.6 / +8.6 ps at SS / TT / FF; worst slew 0.294 ns; 30 checks pass, among them `frozen`, `equiv`, `rtl`, `routing`, `lvs`, `ir` (2.78%). Earlier: r24 failed at -26.2 ps on `cpl_ready` and on slew, r23 at -2.5 ps; r30 met every figure on an A0 that failed | r31 B0 sign-off, `6637719` |
+| B0 disturbance | at most 4% of A0's instances added or moved; no clock tree difference | 0.42% (227 added, 0 removed, 656 resized, 194 moved), 0 clock differences, `DISTURBANCE PASS` | r31, `make b0-disturbance` |
+| outline | fixed 174.158 x 261.449 um, at most 45,600 um2, 52% utilization | 45,533 um2, 1.501 to 1; 51.1% of the fixed core at the floorplan | r31 project checks |
+| SLVT share | at most 28% of cells | 0.3% (304 of 93,164 cells; the ECO rounds' threshold swaps) | r31 project checks |
+| static IR drop | at most 3% per rail, 40 um bumps | 2.78% on VDD and 2.77% on VSS; macro power is Liberty's plus the given figures (estimate) | r31 sign-off |
+| slew, capacitance, fanout | Liberty limits, slew 0.32 ns | met at every corner: worst slew 0.3187 ns (FF), worst load 14.2 fF of 23.0; fanout is not limited by Liberty or the SDC | r31 sign-off |
+| routing, DRC, LVS | signals M2 to M7 | sign-off `routing` 0 violations, 0 opens of 94,800 nets; `drc` 0 judged violations on 98 of 486 windows (80,056 markers of 15 rules that stock blocks break, not judged); LVS by tracing passes | r31 sign-off |
+| `bench_ingress_beats_per_kcycle`, `bench_write_beats_per_kcycle` | at least 1,000 each | 1,000 and 1,000 | r31 sign-off |
+| cells | planned 51,000 | 78,939 synthesized (`FF_ENGINES = 1`); 93,164 placed at the end | r31 sign-off, project checks |
+| power at the workload | (reported) | 135.4 mW at SS on the workload | r31 sign-off |
+| scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r31 project checks |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | r31 sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 95% (19 of 20) in control logic; the survivor is the decoder's `DT_CAPTURE` mutant, equivalent at the ports (the specification says why; a bench assertion shows the condition) | r31 sign-off |
 | tree-stage hold buffers | cut at their cause (open) | 7,742 on r21's tree (the r22 build): not cut; r19 8,455 | r21 |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
@@ -125,8 +121,11 @@ is r19's; from `c6d2fcc` synthesis reads it without implicit memory inference
 (`SYNTH_SLANG_ARGS = --no-implicit-memories` in `flow/config.mk`), which keeps those registers named by
 entry, so that sign-off `rtl` passes.
 
-Release: none. Release 1.0 waits for B0 to pass sign-off and for a clean `make signoff` of the
-release commit.
+Release 1.0: commit `6637719`, tag `v1.0`. Run r31, its `make signoff` in a clean clone from an empty
+build folder, passed every step: A0 and B0 sign-off (`SIGNOFF PASS`), both sets of project checks and
+the disturbance report (`runs/r31_release.rst`). Still to be built from r31's databases and added to
+`runs/` and `doc/integration.rst`: the hand-off views of A0 and B0, A0's and B0's port slack reports,
+and the integration figures of B0.
 
 Closed: the specification, interface and review table in `doc/`; the reference model and its cases;
 the two protocol models (`make model`, outside CI); the whole RTL at full size with the 17 macros;
@@ -144,38 +143,19 @@ violations in the router's count after 28 iterations, 1 h 32 min, 39.4 GB); the 
 passes, the seven project checks pass, and A0's hand-off views were built and read back from that
 database (`make handoff`, outside the repository).
 
-Open (`signoff/pending` is empty from the release candidate of 2026-12-25 on: its last row, A0's hold miss of r30, is expected to close by the closing ECO round, and sign-off fails a check that passes while its pending row stands; A0's last passing sign-off run is r26):
-- **B0** (`runs/r23_r24_b0.rst`, `runs/r26_clean_rebuild.rst`): r23 (script of `0402549`) and r24
-  (`8d6d7c1`) each routed B0 to 0 violations and failed sign-off on the `cpl_ready` input path to the
-  tracker's port registers (-2.5 ps, -26.2 ps at SS, where the script's estimate read +11.2 and +21.0
-  ps) and on slew; the disturbance report (0.30%, 0.40%, no clock difference) and the seven project
-  checks passed. r26 rebuilt B0 with the scripts of `6ab2d3a` and routed it (r24's script lines
-  exactly; -20.4 ps in the ECO round's first timing) and was stopped before the ECO round's route.
-  On r26's databases (trial r27) the loss on that path was taken apart: a hold buffer for
-  `u_tracker.cpl_valid` between the pin and its port buffer (20.7 ps), the port budgets counted from
-  a reference register picked before the extraction (7.4 ps), and the moved trunk from the east-edge
-  pin to the tracker, 98 ps slower when routed than in the script's estimate. The trunk's cause was
-  found in trial r29 (`runs/r29_estimator.rst`): after A0's extraction was read, the repair timed the
-  nets that it created or cut as ideal wires; their extracted RC matches the estimator's. All three
-  are fixed (`8393296`, `6ff9ffb`, `0846e84`, `13072db`; the last two also change A0's ECO), at the
-  estimate only: on r26's A0 database B0's script reads +15.3 ps with the trunk timed as routed. On
-  r30's A0 database the same script ended at -17.3 ps (`cpl_ready` to `u_tracker.port_record[48]`):
-  its repeated slew repair rebuilt the trunk from LVT buffers, 195 ps from the pin to the tracker
-  (`runs/r30_release_attempt.rst`); with SLVT swaps run again after those repairs (`310da64`) the
-  trial on r30's A0 reads +12.8 ps, not yet routed. The path is sensitive to the A0 database it starts
-  from, and the trunk's 190 um of wire is its limit. B0's views, port slack and integration figures wait for a
-  passing B0.
-- **The closing run**: A0's part is closed by r26, one `make signoff` of `6ab2d3a` from an empty build
-  folder in a clean clone, without change during the run (`SIGNOFF PASS pearlite_dtu: 29 passed`); its
-  B0 part was stopped before B0's ECO round was routed. A `make signoff` of `0846e84` in another clean
-  clone (run r28) was started and stopped twice during A0's early stages; the whole run takes about seven
-  and a half hours (A0 to its sign-off about 4.7 h, B0 with its ECO round about 3 h). Run r30, the same
-  of `13072db` (all the fixes above) in another clean clone from 17:36 UTC on 2026-12-25, reached A0's
-  sign-off in 3 h 20 min: `SIGNOFF FAIL pearlite_dtu: 28 passed; failed: slack`, hold -0.019 ps at FF
-  on `u_decoder.snap_wdata[28]` to the SRAM pin `u_snapshots.g_macro[0].u_ram/wd_in[28]`, setup +7.0 ps
-  at SS; the seven project checks pass (`runs/r30_release_attempt.rst`). The ECO's route of every net
-  had moved the macro clock branch to that SRAM 8.6 ps later; `52dcf73` adds a closing ECO round from
-  the final extraction (trial: threshold swaps alone close it), not yet signed off.
+Open (`signoff/pending` is empty: no sign-off miss stands):
+- **B0's history** (`runs/r23_r24_b0.rst`, `runs/r29_estimator.rst`, `runs/r30_release_attempt.rst`):
+  r23 and r24 failed on the `cpl_ready` input path (-2.5 ps, -26.2 ps at SS) and on slew; the causes
+  (a hold buffer between the pin and its port buffer, port budgets counted from a reference register
+  picked before extraction, repaired nets timed as ideal wires after the SPEF was read, LVT buffers on
+  the rebuilt trunk) were fixed in `8393296`, `6ff9ffb`, `0846e84`, `13072db` and `310da64`; r31's B0
+  passes at +15.5 ps. The trunk from the east-edge pin to the tracker (about 190 um of wire) still
+  sets B0's worst path; its margin depends on the A0 database B0 starts from.
+- **The weak macro clock branch**: r30's A0 failed hold by 0.019 ps at FF on an SRAM data pin after
+  the ECO's route of every net slowed the branch `clkbuf_macro_cluster_1` to `clkbuf_macro_9` by 8.6
+  ps. The closing ECO round (`52dcf73`) recovers such moves by threshold swaps (r31: 58 SLVT, 88 RVT);
+  the branch itself is not rebuffered at its cause (the tree stage's macro hookup in
+  `flow/scripts/cts_post.tcl`), since that changes the tree and every stage after it.
 - **ECO routing of only the changed nets** did not converge on r21's placement (50 violations held
   from the sixth iteration); the ECO routes every net from its guides instead (`ECO_ROUTE_ALL=0` keeps
   the changed-net mode). The repair rounds of `flow/scripts/eco_route.tcl` for a few violations left
@@ -183,7 +163,8 @@ Open (`signoff/pending` is empty from the release candidate of 2026-12-25 on: it
   the router went 1,129 and 128 violations in two iterations (about half an hour each) and was stopped,
   so they are not shown to converge.
 - **Hold buffers of the tree stage**: 7,742 on r21's tree (about 8% of the cells; r19 8,455), split
-  by class in `runs/r17_r18_closure.rst`; not cut at the cause.
+  by class in `runs/r17_r18_closure.rst` and by cause on r26's tree (`runs/r26/hold_classes_summary.txt`:
+  launch-capture skew explains nearly all); not cut at the cause (that changes the tree). r31's tree is r26's.
 - **The setup loss after routing** (clock skew between level-2 branches of the register tree,
   `runs/r17_r18_closure.rst`) is recovered by SLVT swaps in the ECO (246 cells, 0.3%), not fixed at
   its cause; r22's worst path at SS is the completion input `cpl_ready` (+6.6 ps).
