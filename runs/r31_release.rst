@@ -80,6 +80,14 @@ differences (``runs/r31/b0_checks_disturbance.txt``).
 The run ended at 04:34 UTC on 2026-12-26 with every step's status 0, 5 h 24 min after its start.
 Both sign-offs' figures are in ``runs/signoff.csv`` from this run. ``6637719`` is release 1.0.
 
-Not done in this run: the hand-off views (``make handoff``), the port slack reports
-(``make port-slack``, ``make port-slack-b0``) and the integration notes' figures from this run's
-databases; they are built from the same clone after the run.
+After the run, in the same clone and without make (so that no stage could start again), the
+commands of ``make port-slack`` and ``make port-slack-b0`` timed the port paths of both final
+databases, one corner and one SDC a session (``runs/r31/port_slack.txt``,
+``runs/r31/port_slack_b0.txt``): A0 meets A0's and B0's budgets at SS, TT and FF (least setup +10.4
+ps on ``cpl_ready``, least hold +24.6 ps on ``rx_t*`` inputs at FF; under B0's budgets the ingress
+inputs keep +196.6 ps and the host outputs +136.5 ps at SS), and B0 meets its own (least setup +15.5
+ps on the completion inputs at SS, least hold +23.3 ps on ``rx_t*`` inputs at FF). The commands of
+``make unit-image`` drew ``doc/images/layout_units.png`` from A0's final database.
+
+Not done yet: the hand-off views (``make handoff HANDOFF_LEVELS="A0 B0"``) and the integration
+notes' figures from this run's databases.

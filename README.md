@@ -9,7 +9,7 @@ from SystemVerilog to layout with OpenROAD-flow-scripts and the project's own Tc
 
 ![A0 layout by unit](doc/images/layout_units.png)
 
-*A0's final layout from run r22 (flow of commit `7a18b75`): the 17 SRAM macros outlined and named,
+*A0's final layout from run r31 (release commit `6637719`), drawn from that run's final database with the two commands of `make unit-image`: the 17 SRAM macros outlined and named,
 standard cells coloured by unit, the completion port region dashed; routing, filler and tap cells not
 drawn (`make unit-image`). The routed picture of r16 is `doc/images/routed.png`, the placed picture of
 r06 `doc/images/placed.png`.*
@@ -33,7 +33,7 @@ Sign-off times SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% de
 of A0 alone (r22, r23 on r22's database, r26 from a clean clone of `6ab2d3a`) and B0's failed
 sign-offs (r23, r24) are recorded in `runs/`. Each row below names the run that gave its figure; flow
 figures are the flow's own timing at that stage. The hand-off views, the port slack reports and the
-integration notes' figures of r31's databases are not yet built (see Status).
+integration notes' figures of r31's databases are not yet built (see Status); its port slack reports are.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -45,7 +45,8 @@ integration notes' figures of r31's databases are not yet built (see Status).
 | router's count | 0 after detailed routing and after every ECO round | 0 after detailed routing (29,823 in the first iteration); 0 after the first ECO round's route of every net (29,841 in the first iteration); the closing round routed nothing | r31; project check `router` |
 | insertion delay | at most 350 ps at SS | 314.7 ps on `core_clk` registers at SS (261.1 to 314.7 ps, skew 53.6 ps), 227.2 ps on `rx_clk` | r31, project check `clocks_slow` (`scripts/clock_report.tcl`) |
 | port registers | within 5% of the period of the mean arrival | met at SS, TT and FF: port skew 26.2 ps of 47.2 on `core_clk`, 15.8 ps of 50 on `rx_clk` at SS; clock slew 37.8 ps of 60 | r31 sign-off |
-| A0 port paths under B0's budgets | B0: `rx_t*` 500 ps in and out, `host_*` outputs 490 ps | met at SS, TT and FF under both: under B0's, `rx_t*` inputs +203.7 ps, outputs +238.3 ps, host outputs +135.7 ps of setup at SS; least setup +6.6 ps (`cpl_ready`, either set), least hold +22.6 ps (`rx_t*` inputs, FF) | r22, `make port-slack`, `runs/r22/port_slack.txt` |
+| A0 port paths under B0's budgets | B0: `rx_t*` 500 ps in and out, `host_*` outputs 490 ps | met at SS, TT and FF under both: under B0's, `rx_t*` inputs +196.6 ps, outputs +237.5 ps, host outputs +136.5 ps of setup at SS; least setup +10.4 ps (`cpl_ready`, either set), least hold +24.6 ps (`rx_t*` inputs, FF) | r31, `make port-slack`'s commands, `runs/r31/port_slack.txt` |
+| B0 port paths | B0's budgets on B0's database | met at SS, TT and FF: least setup +15.5 ps (`cpl_in`, SS), then +45.9 ps (host inputs); least hold +23.3 ps (`rx_t*` inputs, FF) | r31, `make port-slack-b0`'s commands, `runs/r31/port_slack_b0.txt` |
 | B0 sign-off | `SIGNOFF PASS pearlite_dtu_b0` | passes: setup +15.5 ps at SS (`cpl_ready` to `u_tracker.port_record[43]`), +116.9 ps at TT, +168.6 ps at FF; hold +29.3 / +17.6 / +8.6 ps at SS / TT / FF; worst slew 0.294 ns; 30 checks pass, among them `frozen`, `equiv`, `rtl`, `routing`, `lvs`, `ir` (2.78%). Earlier: r24 failed at -26.2 ps on `cpl_ready` and on slew, r23 at -2.5 ps; r30 met every figure on an A0 that failed | r31 B0 sign-off, `6637719` |
 | B0 disturbance | at most 4% of A0's instances added or moved; no clock tree difference | 0.42% (227 added, 0 removed, 656 resized, 194 moved), 0 clock differences, `DISTURBANCE PASS` | r31, `make b0-disturbance` |
 | outline | fixed 174.158 x 261.449 um, at most 45,600 um2, 52% utilization | 45,533 um2, 1.501 to 1; 51.1% of the fixed core at the floorplan | r31 project checks |
@@ -124,8 +125,8 @@ entry, so that sign-off `rtl` passes.
 Release 1.0: commit `6637719`, tag `v1.0`. Run r31, its `make signoff` in a clean clone from an empty
 build folder, passed every step: A0 and B0 sign-off (`SIGNOFF PASS`), both sets of project checks and
 the disturbance report (`runs/r31_release.rst`). Still to be built from r31's databases and added to
-`runs/` and `doc/integration.rst`: the hand-off views of A0 and B0, A0's and B0's port slack reports,
-and the integration figures of B0.
+`doc/integration.rst`: the hand-off views of A0 and B0 and the integration figures (B0's, and A0's
+from r31). The port slack reports of both levels are in `runs/r31/`.
 
 Closed: the specification, interface and review table in `doc/`; the reference model and its cases;
 the two protocol models (`make model`, outside CI); the whole RTL at full size with the 17 macros;
