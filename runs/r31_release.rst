@@ -91,3 +91,25 @@ ps on the completion inputs at SS, least hold +23.3 ps on ``rx_t*`` inputs at FF
 
 Not done yet: the hand-off views (``make handoff HANDOFF_LEVELS="A0 B0"``) and the integration
 notes' figures from this run's databases.
+
+A0 closure by class, as of this run
+-----------------------------------
+
+- Routing after the ECO: closed for the count (0 in the router's final count after detailed routing
+  and after the first ECO round; the closing round routed nothing; project check ``router``); open
+  for confinement: the ECO routes every net from its guides, since routing only the changed nets did
+  not converge on r21's placement.
+- Setup at SS: closed, +10.4 ps in ``func`` (``cpl_ready``), +525.4 ps in ``shift``. The loss after
+  routing (skew between level-2 branches of the register tree) is recovered by threshold swaps (304
+  SLVT cells, 0.3%), not removed at its cause.
+- Port paths under B0's budgets: closed on A0's database at SS, TT and FF (``runs/r31/port_slack.txt``).
+- Hold: closed, +8.2 ps at FF, input ports included. The tree stage's hold buffers (7,742, the same
+  tree as r26) are split by cause on r26's tree and not cut; r30's 0.019 ps miss after the ECO's
+  route is closed by the closing round, and the weak macro clock branch behind it is not rebuffered.
+- Slew 0.3187 ns of 0.32, capacitance 14.2 of 23.0 fF, port-register skew 26.2 of 47.2 ps,
+  insertion 314.7 of 350 ps at SS, IR drop 2.78% of 3%, SLVT 0.3% of 28%, signals on M2 to M7:
+  closed.
+- Tests: closed (flush bound checked; ``DT_CAPTURE`` equivalent at the ports with its bench
+  assertion; coverage 99.82% / 98.81%).
+- Picture and README: the picture is redrawn from this run's final database.
+- Closing run: this run.
