@@ -248,6 +248,14 @@ port-slack-b0: $(B0_RESULTS)/6_final.gds
 	    | grep '^port_slack'; done > $(BUILD)/reports/port_slack_b0.txt
 	cat $(BUILD)/reports/port_slack_b0.txt
 
+# The supply straps on M8 and M9 of A0's and B0's final databases
+.PHONY: grid-straps
+grid-straps: $(RESULTS)/6_eco.done $(B0_RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/reports
+	set -e -o pipefail; for odb in $(RESULTS)/6_final.odb $(B0_RESULTS)/6_final.odb; do \
+	  scripts/openroad_script.sh scripts/grid_straps.tcl $$odb | grep '^GRID_STRAPS'; done > $(BUILD)/reports/grid_straps.txt
+	cat $(BUILD)/reports/grid_straps.txt
+
 # VERIFICATION
 bench:
 	tb/run_bench.sh

@@ -93,6 +93,17 @@ pin_table_selftest() {
     grep -q -F 'pin_places: the pin table names cpl_bogus[5], which the design has no port for' "$work/unknown.log"
 }
 
+grid_straps_selftest() {
+  # The placed database has the grid and must pass; the floorplan's first database has no supply net
+  # yet and must fail on it.
+  scripts/openroad_script.sh scripts/grid_straps.tcl "$RESULTS/3_place.odb" > "$LOGS/grid_straps_placed.log" 2>&1 || return 1
+  grep -q '^GRID_STRAPS PASS' "$LOGS/grid_straps_placed.log" || return 1
+  if scripts/openroad_script.sh scripts/grid_straps.tcl "$RESULTS/2_1_floorplan.odb" > "$LOGS/grid_straps_bare.log" 2>&1; then
+    return 1
+  fi
+  grep -q '^GRID_STRAPS FAIL: no net VDD' "$LOGS/grid_straps_bare.log"
+}
+
 # FUNCTION AND FLOW, SIDE BY SIDE
 check lock signoff lock
 check model python3 tests/test_model.py
@@ -119,6 +130,7 @@ check floorplan_check_fails_on_bad_pin floorplan_selftest
 check flow_check_fails_on_unmatched_sdc flow_check_selftest
 check router_check_fails_on_violation router_check_selftest
 check pin_table_fails_on_bad_table pin_table_selftest
+check grid_straps_fails_without_grid grid_straps_selftest
 check b0_disturbance_fails_on_bad_databases scripts/b0_disturbance_selftest.sh "$LOGS/b0_disturbance"
 check early signoff run signoff/pearlite_dtu.toml --early "$RESULTS/3_place.odb" -j 8 --out build/signoff/ci-early
 # The B0 budgets and constraints on the same placement, so that a port that cannot meet them is seen
