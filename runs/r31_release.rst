@@ -89,8 +89,34 @@ inputs keep +196.6 ps and the host outputs +136.5 ps at SS), and B0 meets its ow
 ps on the completion inputs at SS, least hold +23.3 ps on ``rx_t*`` inputs at FF). The commands of
 ``make unit-image`` drew ``doc/images/layout_units.png`` from A0's final database.
 
-Not done yet: the hand-off views (``make handoff HANDOFF_LEVELS="A0 B0"``) and the integration
-notes' figures from this run's databases.
+Hand-off
+--------
+
+After the run, in the same clone and again without make, the commands of ``make handoff
+HANDOFF_LEVELS="A0 B0"`` (``scripts/handoff_views.sh``, 7 threads for each level, the two levels side by
+side, 05:11 to 05:24 UTC on 2026-12-26) built the views of both final databases into
+``build/handoff/A0/`` and ``build/handoff/B0/``. Each ``views.txt`` names the database that its
+sign-off run read (A0 SHA-256 ``c1d65cc2...``, B0 ``e21873fe...``) and the verdict PASS, and every
+read-back passed on both levels: GDS against the abstract's outline, physical netlist with its supplies
+(230,231 and 230,624 instances), pin DEF against the table (1,513 pins; B0: 802 on the east edge, none
+on the south), abstract (1,513 signal and 2 supply pins), the six timing models of each level (669
+setup, 666 hold and 792 clock-to-output arcs in func mode, a minimum and maximum clock tree path on each
+clock pin), the netlist with each SPEF (94,800 and 95,027 nets, no loaded net without parasitics).
+``scripts/handoff_selftest.sh`` then damaged copies of each level's views (a moved pin, a missing pin, a
+model without clock-to-output arcs, a wrong outline), each read-back failed on its damage, and both
+ended ``SELFTEST PASS``. Excerpt: ``runs/r31/handoff.txt``.
+
+The clock table of the hand-off (``clocks.csv``) shows B0's arrivals 0.3 to 2.7 ps (means) and up to
+4.6 ps (register insertion, ``core_clk`` at TT) later than A0's, and B0's worst clock pin slew at TT is
+47.9 ps against A0's 37.8 ps (sign-off ``clocks``; limit 60 ps). B0 holds every clock cell and clock
+leaf (``frozen`` and the disturbance report), but its script routes every signal net again from its
+guide (``flow/scripts/eco_route.tcl`` with ``ECO_ROUTE_ALL=1``), and the clock nets are signal nets
+there, so their wires are routed again too. Keeping the clock nets' wires in B0's route was not tried.
+
+``scripts/grid_straps.tcl`` read the M8 and M9 supply straps of both final databases: the same 32 + 32
+M8 and 21 + 22 M9 straps, 2.0 um wide, every 8 um (``runs/r31/grid_straps.txt``); on a floorplan
+database without a grid it fails (no net VDD). ``doc/integration.rst`` now takes every figure from this
+run: the sign-offs, the project checks, the hand-off, the port slack files and the grid query.
 
 A0 closure by class, as of this run
 -----------------------------------

@@ -32,8 +32,9 @@ in `runs/r31/`, figures in `runs/signoff.csv` from that run):
 Sign-off times SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% derates. Earlier passes
 of A0 alone (r22, r23 on r22's database, r26 from a clean clone of `6ab2d3a`) and B0's failed
 sign-offs (r23, r24) are recorded in `runs/`. Each row below names the run that gave its figure; flow
-figures are the flow's own timing at that stage. The hand-off views, the port slack reports and the
-integration notes' figures of r31's databases are not yet built (see Status); its port slack reports are.
+figures are the flow's own timing at that stage. After the run, the hand-off views of both levels were
+built from r31's final databases and read back (`runs/r31/handoff.txt`), and `doc/integration.rst` takes
+every figure from r31.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -60,6 +61,7 @@ integration notes' figures of r31's databases are not yet built (see Status); it
 | scan chains | one clock each, about 600 flops at most | 32 chains, longest 544; shift simulation of all 32 passes on the final netlist | r31 project checks |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | r31 sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 95% (19 of 20) in control logic; the survivor is the decoder's `DT_CAPTURE` mutant, equivalent at the ports (the specification says why; a bench assertion shows the condition) | r31 sign-off |
+| hand-off views | A0 and B0, each read back | built for both levels from r31's final databases by `make handoff HANDOFF_LEVELS="A0 B0"`'s commands; every read-back passes (GDS, abstract, six timing models, netlists, SPEF, pin DEF) and `scripts/handoff_selftest.sh` ends `SELFTEST PASS` on both | r31 hand-off, `runs/r31/handoff.txt` |
 | tree-stage hold buffers | cut at their cause (open) | 7,742 on r21's tree (the r22 build): not cut; r19 8,455 | r21 |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
@@ -79,6 +81,7 @@ The design is one flat level: flat timing across a hierarchy does not apply.
 | `make port-slack` | A0's port paths by group under A0's and B0's func budgets at SS, TT and FF, into `build/reports/port_slack.txt` |
 | `make port-slack-b0` | B0's port paths by group under B0's func budgets at SS, TT and FF on B0's final database, into `build/reports/port_slack_b0.txt` |
 | `make handoff HANDOFF_LEVELS="A0 B0"` | the hand-off views of each level into `build/handoff/A0/` and `build/handoff/B0/`: database, GDS, LEF abstract, Liberty models at SS, TT and FF (one corner a session, no driving cell on the clock), netlists with and without physical cells, SPEF per corner, SDC per mode, pin DEF and pin table, sign-off reports; nothing of it is committed |
+| `make grid-straps` | the M8 and M9 supply straps of A0's and B0's final databases (`scripts/grid_straps.tcl`), into `build/reports/grid_straps.txt` |
 | `make unit-image` | `doc/images/layout_units.png`, the final A0 layout coloured by unit |
 | `make bumps` | regenerates the IR feed points (`signoff/pearlite_dtu_bumps.toml`) from the floorplan's grid |
 | `make bench` | every testbench run in Verilator, outside sign-off |
@@ -124,9 +127,10 @@ entry, so that sign-off `rtl` passes.
 
 Release 1.0: commit `6637719`, tag `v1.0`. Run r31, its `make signoff` in a clean clone from an empty
 build folder, passed every step: A0 and B0 sign-off (`SIGNOFF PASS`), both sets of project checks and
-the disturbance report (`runs/r31_release.rst`). Still to be built from r31's databases and added to
-`doc/integration.rst`: the hand-off views of A0 and B0 and the integration figures (B0's, and A0's
-from r31). The port slack reports of both levels are in `runs/r31/`.
+the disturbance report (`runs/r31_release.rst`). The hand-off views of both levels were then built from
+r31's final databases and read back, and `doc/integration.rst` gives r31's figures for A0 and B0: pin
+map, clock arrivals at SS, TT and FF, port slack by group, grid, IR drop, power and views. The port
+slack reports, the hand-off excerpt and the grid query are in `runs/r31/`.
 
 Closed: the specification, interface and review table in `doc/`; the reference model and its cases;
 the two protocol models (`make model`, outside CI); the whole RTL at full size with the 17 macros;
@@ -137,12 +141,11 @@ every pin's place, from the committed pin table `flow/pin_places.tcl` (written b
 r21's placement, the one that r22 signed off; the io placement step then writes r21's database byte for
 byte, and a table that leaves out a port or names an unknown one stops the step, seen in CI); the B0 scripts, sign-off configuration, disturbance report (with its self-test in CI) and early B0
 sign-off on every landing; the hand-off target and integration notes.
-**A0 sign-off** (run r22, `runs/r22_eco_route.rst`): the ECO's threshold swaps (246 cells to SLVT,
-2,121 to RVT) and 7 new cells for 23 slew and capacitance misses took setup from -22.2 ps to +6.6 ps
-and hold from -3.6 ps to +5.9 ps at sign-off; the ECO routes every net again from its guides (0
-violations in the router's count after 28 iterations, 1 h 32 min, 39.4 GB); the whole sign-off
-passes, the seven project checks pass, and A0's hand-off views were built and read back from that
-database (`make handoff`, outside the repository).
+**A0 and B0 sign-off** (run r31, `runs/r31_release.rst`, with A0's closure class by class): A0's first
+ECO round (246 cells to SLVT, 2,711 to RVT, 6 new cells) and closing round (58 SLVT, 88 RVT) end at
++10.4 ps setup and +8.2 ps hold at sign-off; B0's script, route of every net and ECO round end at
++15.5 ps and +8.6 ps; both sign-offs and both sets of project checks pass, and the hand-off views of
+both levels are built and read back. The first A0 pass was run r22 (`runs/r22_eco_route.rst`).
 
 Open (`signoff/pending` is empty: no sign-off miss stands):
 - **B0's history** (`runs/r23_r24_b0.rst`, `runs/r29_estimator.rst`, `runs/r30_release_attempt.rst`):
@@ -167,16 +170,17 @@ Open (`signoff/pending` is empty: no sign-off miss stands):
   by class in `runs/r17_r18_closure.rst` and by cause on r26's tree (`runs/r26/hold_classes_summary.txt`:
   launch-capture skew explains nearly all); not cut at the cause (that changes the tree). r31's tree is r26's.
 - **The setup loss after routing** (clock skew between level-2 branches of the register tree,
-  `runs/r17_r18_closure.rst`) is recovered by SLVT swaps in the ECO (246 cells, 0.3%), not fixed at
-  its cause; r22's worst path at SS is the completion input `cpl_ready` (+6.6 ps).
+  `runs/r17_r18_closure.rst`) is recovered by SLVT swaps in the ECO (r31: 304 cells, 0.3%), not fixed
+  at its cause; r31's worst path at SS is the completion input `cpl_ready` (+10.4 ps on A0).
+- **B0 routes the clock nets again**: B0 keeps every clock cell and clock leaf of A0 (`frozen`, the
+  disturbance report), but its route of every net routes the clock nets from their guides too, so
+  B0's mean clock arrivals are 0.3 to 2.7 ps later than A0's and its worst clock pin slew at TT is
+  47.9 ps against 37.8 (limit 60; r31 hand-off and sign-offs). Keeping the clock wires in B0's route
+  was not tried.
 - The ECO times input-port budgets over three corners at once, and sign-off at each corner alone,
   which picks another reference register (r19: +8.0 ps in the ECO, -5.4 ps in sign-off before the
-  port margin); the ECO's 25 ps margin on input-port paths covers it, compared on r19 only (r22's sign-off hold
-  passes at every corner, +5.9 ps at FF).
-- `doc/integration.rst` gives r22's A0 figures where r22 measured them and keeps r16's and r19's
-  elsewhere, each named; B0's figures are to be measured.
-- Release 1.0 is not made: it needs B0 to pass, or its miss listed after three well-founded attempts,
-  and a `make signoff` from a clean clone of the release commit.
+  port margin); the ECO's 25 ps margin on input-port paths covers it, compared on r19 only (r31's sign-off hold
+  passes at every corner, +8.2 ps at FF on A0; the least port hold slack is +23.3 ps, B0's `rx_t*` inputs at FF).
 
 `signoff` (version 1.6d on this machine) is the sign-off, and a tool this project needs; only its
 `SIGNOFF PASS` counts as signed off, and this repository writes no check that it makes. The project's
@@ -185,7 +189,8 @@ sides and the free B0 segment, macros, keep-outs, SLVT share, layers, scan chain
 region), `scripts/check_flow.tcl` (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), `scripts/scan_shift_sim.sh` and `scripts/xprop_sim.sh` (gate-level scan
 shift and four-state reset simulations of the final netlist), `scripts/clock_report.tcl` (insertion,
-skew and port-register offsets at each corner) and `scripts/ingress_goal.sh` (the workload's ingress
+skew and port-register offsets at each corner), `scripts/grid_straps.tcl` (the M8 and M9 supply
+straps that the integration notes list) and `scripts/ingress_goal.sh` (the workload's ingress
 figure, which catches the review's deliberate slow-walker fault). Each is seen to fail on a damaged
-input: the first two in CI, the simulations and the clock report by their self-tests or on an
+input: the first two and the strap query in CI, the simulations and the clock report by their self-tests or on an
 unbuilt tree, the goal test under the fault.
