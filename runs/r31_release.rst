@@ -111,7 +111,8 @@ The clock table of the hand-off (``clocks.csv``) shows B0's arrivals 0.3 to 2.7 
 47.9 ps against A0's 37.8 ps (sign-off ``clocks``; limit 60 ps). B0 holds every clock cell and clock
 leaf (``frozen`` and the disturbance report), but its script routes every signal net again from its
 guide (``flow/scripts/eco_route.tcl`` with ``ECO_ROUTE_ALL=1``), and the clock nets are signal nets
-there, so their wires are routed again too. Keeping the clock nets' wires in B0's route was not tried.
+there, so their wires are routed again too. Keeping the clock nets' wires in B0's route was tried
+afterwards (run r32, *Run r32: B0 with the clock nets' wires kept*) and did not converge.
 
 ``scripts/grid_straps.tcl`` read the M8 and M9 supply straps of both final databases: the same 32 + 32
 M8 and 21 + 22 M9 straps, 2.0 um wide, every 8 um (``runs/r31/grid_straps.txt``); on a floorplan

@@ -62,3 +62,6 @@ r31  6637719  grt        -32.9   -11.42    +15.0     0         not run  43,723  
 r31  6637719  sign-off   +10.4   0.000     +8.2      0         0        43,723    93,164    r31_release.rst
 r31  6637719  B0 s-off   +15.5   0.000     +8.6      0         0        43,723    93,391    r31_release.rst
 ===  =======  =========  ======  ========  ========  ========  =======  ========  ========  ============================
+
+Run r32, a trial of B0's route with the clock nets' wires kept on r31's checkpoint, stopped in routing before
+any timing was read and has no row: ``r32_b0_clock_wires.rst``.

@@ -176,7 +176,9 @@ Open (`signoff/pending` is empty: no sign-off miss stands):
   disturbance report), but its route of every net routes the clock nets from their guides too, so
   B0's mean clock arrivals are 0.3 to 2.7 ps later than A0's and its worst clock pin slew at TT is
   47.9 ps against 37.8 (limit 60; r31 hand-off and sign-offs). Keeping the clock wires in B0's route
-  was not tried.
+  was tried on r31's checkpoint (run r32, `runs/r32_b0_clock_wires.rst`): the router held 53
+  violations from its fourth iteration and was stopped for lack of memory in its seventh, so it was not
+  adopted.
 - The ECO times input-port budgets over three corners at once, and sign-off at each corner alone,
   which picks another reference register (r19: +8.0 ps in the ECO, -5.4 ps in sign-off before the
   port margin); the ECO's 25 ps margin on input-port paths covers it, compared on r19 only (r31's sign-off hold
