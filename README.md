@@ -62,7 +62,7 @@ every figure from r31.
 | coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | r31 sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 95% (19 of 20) in control logic; the survivor is the decoder's `DT_CAPTURE` mutant, equivalent at the ports (the specification says why; a bench assertion shows the condition) | r31 sign-off |
 | hand-off views | A0 and B0, each read back | built for both levels from r31's final databases by `make handoff HANDOFF_LEVELS="A0 B0"`'s commands; every read-back passes (GDS, abstract, six timing models, netlists, SPEF, pin DEF) and `scripts/handoff_selftest.sh` ends `SELFTEST PASS` on both | r31 hand-off, `runs/r31/handoff.txt` |
-| tree-stage hold buffers | cut at their cause (open) | 7,742 on r21's tree (the r22 build): not cut; r19 8,455 | r21 |
+| tree-stage hold buffers | cut at their cause (open) | 7,742 inserted by the tree stage (`4_1_cts.log`, the same count as r21's and r26's trees): not cut; r19 8,455 | r31 |
 
 SRAM timing comes from typical-only views with a 10% derate, so every memory path is an estimate.
 The design is one flat level: flat timing across a hierarchy does not apply.
