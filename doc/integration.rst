@@ -307,7 +307,8 @@ Resets
 
 ``rx_rst_n`` and ``core_rst_n`` are active low and asserted asynchronously. Inside, each passes through
 its domain's reset synchronizer, so the chip may release them at any time. Both clocks must run while
-their resets are applied. The minimum lengths are those of *Pearlite-DTU specification*, section Minimum
+``core_rst_n`` is applied, and ``rx_clk`` while ``rx_rst_n`` is applied. Either clock may stop while
+neither reset is applied. The minimum lengths are those of *Pearlite-DTU specification*, section Minimum
 reset length.
 
 .. list-table::
@@ -322,7 +323,7 @@ reset length.
      - ``rx_tready`` falls at once. After release a flush runs, and ``rx_tready`` stays low until it
        has ended.
    * - ``core_rst_n``
-     - 4 ``core_clk`` cycles, 3.772 ns
+     - 4 ``core_clk`` cycles or 2 ``rx_clk`` cycles, whichever is longer; 3.772 ns at the rated clocks
      - ``host_awvalid``, ``host_wvalid``, ``host_bready``, ``cpl_valid`` and ``rx_tready`` fall at once.
        The host's AXI slave and the completion consumer must be reset with it.
 

@@ -181,7 +181,8 @@ Ports
      - out
      - 1
      - core
-     - 1 whenever the core domain is out of reset
+     - 1 from the 5th ``core_clk`` edge after ``core_rst_n`` rises (the 6th if the pin rises inside the
+       reset synchronizer's recovery window) until ``core_rst_n`` falls
      - 0
    * - ``cpl_data``
      - out
@@ -226,9 +227,10 @@ Ports
      - scan chain outputs. No meaning in functional mode.
      -
 
-"In reset" is the output's value while the logic behind it is in reset. Data outputs are undefined
-whenever their valid is 0. Every port is registered at the edge, with no logic between pin and flop,
-except the three ready inputs above and the five handshake outputs ``rx_tready``, ``host_awvalid``,
+Either clock may run at any period longer than its rated one, at any ratio to the other. "In reset" is
+the output's value while the logic behind it is in reset. Data outputs are undefined whenever their
+valid is 0. Every port is registered at the edge, with no logic between pin and flop, except the three
+ready inputs above and the five handshake outputs ``rx_tready``, ``host_awvalid``,
 ``host_wvalid``, ``host_bready`` and ``cpl_valid``. Each of those outputs is its flop ANDed with the
 asynchronously asserted reset of its domain (``rx_tready`` also with the core reset), so no transfer
 completes once a reset is asserted or before the first clock edge after power-up.
@@ -262,6 +264,8 @@ first beat.
    * - [63:46]
      - reserved, ignored
 
+Bits that a packet's type does not use are ignored.
+
 Payload byte ``x`` of a packet is in beat ``x/64``, lane ``x%64``, bits ``[8*(x%64)+7 : 8*(x%64)]``. A
 packet has exactly ``ceil(n/64)`` beats. ``rx_tkeep`` is all ones on every beat but the last, whose
 ``rx_tkeep`` has the low ``((n-1)%64)+1`` bits set.
@@ -283,8 +287,10 @@ After a flush, and after every ``rx_tlast``, the parser expects a first beat.
      - The packet is accepted and discarded up to ``rx_tlast``, and a framing-error marker is pushed for
        message ID [7:3]. Its bytes are never counted.
    * - ``rx_tlast`` before the expected beat count
-     - The parser writes filler beats of zero bytes up to the expected count, with ``rx_tready`` low
-       meanwhile. A marker follows the header.
+     - The parser writes filler beats of zero bytes up to the expected count. ``rx_tready`` falls a cycle
+       late (two cycles when a faulty one-beat packet's marker is pushed just before), so one more beat can
+       be accepted at the first or second ``rx_clk`` edge after the beat with the early ``rx_tlast``, and
+       that beat waits while the filler beats are written. A marker follows the header.
    * - More beats than expected
      - The beats past the count are discarded up to ``rx_tlast``. A marker follows the header.
    * - ``rx_tkeep`` not as the rule above on any beat
@@ -305,7 +311,7 @@ Configuration packets
 =====================
 
 Configuration fields are in ``rx_tdata`` of the packet's first beat, and for a snapshot write of every
-beat. Reserved bits are ignored.
+beat. Reserved bits are ignored. ``n`` is 64 for each beat of a configuration packet.
 
 Datatype write
 --------------
@@ -367,8 +373,8 @@ Type 1, message ID in header bits [7:3], one beat.
 
 Outcome. A post for a message that is not FREE is ignored. Otherwise the message becomes ACTIVE with
 ``R = L`` and ``O = 0``, and status 1 if the datatype is invalid, else 2 if the length is 0 or over
-524,288 (the length is then taken as 0, so the message completes at once), else 0. The length is not
-compared with the size of the datatype.
+524,288, else 0. A length of 0 or over 524,288 is taken as 0 whatever the status, so the message
+completes at once. The length is not compared with the size of the datatype.
 
 Snapshot write
 --------------
@@ -423,11 +429,11 @@ against the message's current state. The first rule that matches applies.
    * - otherwise
      - Accepted, ``O += 1``, written to the host.
 
-When the last response of an accepted packet returns, ``R -= n`` and ``O -= 1``, and if any of its
-responses had ``host_bresp`` other than 0 or ``host_bid`` other than 0, status 5 is set. An error status
-is set only while the status is 0, so the first error wins. An ACTIVE message with ``R <= 0`` and
-``O = 0`` goes to COMPLETING, its record is queued, and it becomes FREE in the cycle the record
-transfers.
+At the 3rd ``core_clk`` edge after the last response of an accepted packet transfers, ``R -= n`` and
+``O -= 1``, and if any of its responses had ``host_bresp`` other than 0 or ``host_bid`` other than 0,
+status 5 is set. An error status is set only while the status is 0, so the first error wins. An ACTIVE
+message with ``R <= 0`` and ``O = 0`` goes to COMPLETING, its record is queued, and it becomes FREE in the
+cycle the record transfers.
 
 
 Host writes
@@ -466,7 +472,7 @@ Completions
    * - [95:0]
      - completion tag from the post
    * - [115:96]
-     - message length from the post (0 for status 2)
+     - message length from the post (0 for a length of 0 or over 524,288)
    * - [120:116]
      - message ID
    * - [123:121]
@@ -554,9 +560,16 @@ the completion consumer takes to accept those records.
    * - Both
      - As ``core_rst_n`` alone.
 
-The minimum length of each reset is 4 cycles of its own clock, with that clock running. A response that
-returns during a flush is taken and neither counted nor checked, so an error in it sets no status. The
-packet is written again when the transport re-sends it.
+The minimum length of ``rx_rst_n`` is 4 ``rx_clk`` cycles, and of ``core_rst_n`` 4 ``core_clk`` cycles or
+2 ``rx_clk`` cycles, whichever is longer, with both clocks running. A response that returns during a
+flush is taken and neither counted nor checked, so an error in it sets no status. The packet is written
+again when the transport re-sends it.
+
+The core side learns of an rx reset alone through the flush request, which rises at the 3rd ``rx_clk``
+edge after ``rx_rst_n`` falls and stops the core side at the 3rd ``core_clk`` edge after that. A new AW
+can still be presented at that edge, and a response is counted only if it transfers at the 1st ``core_clk``
+edge after the request rises or earlier. A synchronizer flop that goes metastable adds an edge to
+either count.
 
 
 Requests that meet
@@ -599,7 +612,10 @@ Requests that meet
        bytes never counted, so its message reaches ``R <= 0`` only if a flush follows and the transport
        re-sends the range.
    * - Two errors for one message
-     - The first sets the status, later ones are ignored.
+     - The first to take effect sets the status, later ones are ignored. A host write error takes effect
+       at the 3rd ``core_clk`` edge after its packet's last response transfers, an error in the stream
+       when dispatch or the decoder reaches its packet, a varying time after the packet arrives. So the
+       order of a host write error and an error in the stream is free.
    * - A flush and packets in flight
      - Issued bursts finish with zero strobes, so bytes already written stay written. Every packet not yet
        done is discarded and not counted. Records already queued are sent after an rx reset alone and
@@ -632,4 +648,5 @@ The block relies on the following from the transport layer and the host.
   must not be re-sent.
 * The host's AXI slave returns exactly one response for each burst, with ID 0. It and the completion
   consumer are reset together with ``core_rst_n``.
-* Both clocks run while their resets are applied.
+* Both clocks run while ``core_rst_n`` is applied, and ``rx_clk`` while ``rx_rst_n`` is applied. Either
+  clock may stop while neither reset is applied.

@@ -374,7 +374,9 @@ W beats follow the order of their bursts, and the write master never interleaves
 write uses one ID, the host returns responses in issue order, and the write master matches each response
 to the oldest burst without one. It holds up to 8 addresses issued ahead of their data and up to 64 bursts
 whose last beat it has taken and whose response has not returned. When that burst FIFO is full, no further
-beat is taken from the aligner. ``host_bready`` is high whenever the core domain is out of reset. A packet
+beat is taken from the aligner. ``host_bready`` rises one edge after ``srst_n``, at the 5th ``core_clk``
+edge after ``core_rst_n`` rises (the 6th if the pin rises inside the recovery window of the first
+synchronizer flop), and stays high until ``core_rst_n`` falls. A packet
 is done when the response to its last burst returns. Its write failed if any of its responses had a
 ``bresp`` other than OKAY or a ``bid`` other than 0.
 
@@ -465,9 +467,10 @@ Clocks, crossings and clock gates
      - 10 ns
      - scan shift, driven by the tester on both clock ports
 
-The clocks are asynchronous and cross in three places: the payload buffer (data inside the macros,
-pointers in Gray code through two-flop synchronizers), the header FIFO (flop storage, Gray pointers), and
-the resets and flush handshake. Each crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
+Either clock may run at any period longer than its rated one, at any ratio to the other. The clocks are
+asynchronous and cross in three places: the payload buffer (data inside the macros, pointers in Gray code
+through two-flop synchronizers), the header FIFO (flop storage, Gray pointers), and the resets and flush
+handshake. Each crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold``, never with clock groups. Synchronizers sit behind the ``dtu_sync`` wrapper.
 
 Clock gates (ASAP7 ICG behind the ``dtu_clock_gate`` wrapper) gate the 512-bit stages, the stages of the
@@ -539,10 +542,11 @@ Transport layer and host.
 Minimum reset length
 --------------------
 
-The minimum length of each reset is 4 cycles of its own clock, 4.000 ns for ``rx_rst_n`` and 3.772 ns for
-``core_rst_n``. We require the reset to be complete while the pin is still low. We count the edges of the
-domain's clock after the pin falls, taking the worst phase, where the pin falls inside the setup window of
-the first edge.
+The minimum length of ``rx_rst_n`` is 4 ``rx_clk`` cycles, 4.000 ns. The minimum length of ``core_rst_n``
+is 4 ``core_clk`` cycles or 2 ``rx_clk`` cycles, whichever is longer, 3.772 ns at the rated clocks. Both
+clocks run while ``core_rst_n`` is applied. We require the reset to be complete while the pin is still
+low. We count the edges of the domain's clock after the pin falls, taking the worst phase, where the pin
+falls inside the setup window of the first edge.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +582,11 @@ directly and 4 cycles give at least three clean reset edges.
 
 The reset length does not have to cover the flush. The flush that a reset starts runs on after release for
 as long as it takes, and ``rx_tready`` stays low until it has ended. The core reset reaches the rx side
-through an asynchronously asserted synchronizer, so its length in rx cycles does not matter.
+through a second synchronizer on ``rx_clk``. A pulse that holds no ``rx_clk`` edge clears only its two
+asynchronously cleared flops, so its ``srst_n``, which sets ``rx_req``, falls at the 2nd ``rx_clk`` edge
+after release, the edge at which its ``arst_n`` ungates ``rx_tready``: a beat can then be taken and be
+discarded by the flush that follows. A pulse that holds one ``rx_clk`` edge is handled, and with the
+first edge left out, as in the count above, that takes 2 ``rx_clk`` cycles.
 
 Flush handshake
 ---------------
@@ -609,8 +617,9 @@ the rx domain, is applied, and it clears on the rising edge of the command as se
      - On the rising edge of ``cmd`` as seen, clears the write pointer, the parser and the write side of
        the header FIFO and drops ``rx_req``. ``done`` follows one cycle later.
    * - CLEAR
-     - On seeing ``done``, clears the read and free pointers, dispatch, engines, walker and aligner, sets
-       ``R = L`` and ``O = 0`` in every ACTIVE message, and drops ``cmd``.
+     - On seeing ``done``, drops ``cmd``. At the first ``core_clk`` edge after ``cmd`` falls, clears the
+       read and free pointers, dispatch, engines, walker and aligner, and sets ``R = L`` and ``O = 0`` in
+       every ACTIVE message.
      - ``done`` follows ``cmd`` to 0.
    * - IDLE
      - On seeing ``done = 0``, resumes.
@@ -627,10 +636,12 @@ release.
 
 ``rx_tready`` is low from the assertion of either reset until the handshake ends: ``rx_req`` holds it low
 up to the rx clear, and ``cmd`` and ``done`` as seen in the rx domain hold it low after that. The rx side
-then holds the stop four cycles more: the core clears the free and read pointers as ``cmd`` falls, and
-their cleared values need the two synchronizer flops, the pointer decode and the space flags, four rx
-edges, to reach ``rx_tready``. Without that hold the ready flop could sample space flags that still
-came from the pointers before the flush (a four-state gate simulation showed it unknown for one cycle). Because
+then holds the stop four cycles more: the core clears the free and read pointers at the first ``core_clk``
+edge after ``cmd`` falls, and their cleared values need five rx edges to reach ``rx_tready`` (the two
+synchronizer flops, the pointer decode register, the space flag and the ready flop). Without that hold
+the ready flop could sample space flags that still came from the pointers before the flush (a four-state
+gate simulation showed it unknown for one cycle). Where a ``core_clk`` cycle is longer than about three
+``rx_clk`` cycles, the hold ends first and ``rx_tready`` waits for the space flags (step 7). Because
 ``rx_req`` is set for as long as a reset is applied, a flush that clears during a long reset is followed
 by another, so the last flush always ends after the release.
 
@@ -638,10 +649,12 @@ After the drain, the handshake makes four synchronizer crossings (``cmd`` up, ``
 ``done`` down), each two to three edges of the receiving clock, and the four-cycle hold follows. A core
 reset leaves the core side drained as soon as it ends, so after a core reset the time until ``rx_tready``
 rises depends on the two clocks alone. The table counts it in edges, each strictly after the event
-before, with two edges for each synchronizer as in RTL simulation. It holds for a core reset alone, with
-an rx reset, and for a second core reset that lands in the flush of an earlier reset of either domain,
-provided no rx reset ends more than two rx cycles after ``core_rst_n`` rises. A later rx reset can let
-the rx side see ``cmd`` while it is still in reset, and another round follows.
+before, with two edges for each synchronizer as in RTL simulation. It covers a core reset alone, with an
+rx reset, and a second core reset that lands in the flush of an earlier reset of either domain, where no
+rx reset ends more than two rx cycles after ``core_rst_n`` rises. The table holds provided two ``rx_clk``
+edges fall after ``core_rst_n`` rises, or after ``rx_rst_n`` rises if that is later, and before the 6th
+``core_clk`` edge after ``core_rst_n`` rises. Otherwise the rx side sees ``cmd`` while ``rx_req`` is
+still set, and steps 3 to 7 follow once more, step 3 then at the 6th ``core_clk`` edge after step 6.
 
 .. list-table:: ``rx_tready`` after a core reset
    :header-rows: 1
@@ -671,7 +684,8 @@ the rx side see ``cmd`` while it is still in reset, and another round follows.
      - 3rd ``rx_clk`` edge after step 5
    * - 7
      - ``rx_tready`` rises
-     - 5th ``rx_clk`` edge after step 6
+     - 5th ``rx_clk`` edge after step 6, or after the first ``core_clk`` edge after step 5 if that is
+       later
 
 Step 3 waits for step 2 only where the reset caught ``done`` high and, for a reset of the minimum length,
 the ``rx_clk`` period is more than 5/3 of the ``core_clk`` period (1.57 ns). At the specified clocks
@@ -708,7 +722,8 @@ and their bytes counted.
      - decoder, at the post
    * - Post length 0 or over 512 KiB
      - 2
-     - decoder, at the post. The length is taken as 0, so the message completes at once.
+     - decoder, at the post. A length of 0 or over 512 KiB is taken as 0 whatever the status, so the
+       message completes at once.
    * - Snapshot fails its check
      - 3
      - decoder. That snapshot is not written.
